@@ -1,0 +1,204 @@
+fassaite-armc interface
+=======================
+
+This is what the inter-prediction partition and the configuration ring see of
+fassaite-armc at its ports and registers. The function and the timing of each step are in
+the specification (document *fassaite-armc specification*).
+
+Ports
+-----
+
+All ``clk`` ports sit on the west edge in the order of the committed pin-order file.
+
+=================  =====  =====  ==========  ==========================================
+port               dir    bits   clock       description
+=================  =====  =====  ==========  ==========================================
+``clk``            in     1      -           core clock, 709 ps
+``rst_n``          in     1      -           core reset, active low, asynchronous
+``desc_valid``     in     1      clk         descriptor valid
+``desc_ready``     out    1      clk         descriptor ready, from a register
+``desc_data``      in     200    clk         CU descriptor
+``win_valid``      in     1      clk         window beat valid
+``win_ready``      out    1      clk         window beat ready, from a register
+``win_data``       in     256    clk         window beat
+``rec_valid``      in     1      clk         reconstructed edge beat valid (no ready)
+``rec_data``       in     160    clk         reconstructed edge beat
+``res_valid``      out    1      clk         result valid, from a register
+``res_ready``      in     1      clk         result ready
+``res_data``       out    80     clk         result
+``ring_clk``       in     1      -           ring clock, 10 ns, asynchronous to clk
+``ring_rst_n``     in     1      -           ring reset, active low, asynchronous
+``ring_in_valid``  in     1      ring_clk    ring byte in valid
+``ring_in_data``   in     8      ring_clk    ring byte in
+``ring_out_valid`` out    1      ring_clk    ring byte out valid, from a register
+``ring_out_data``  out    8      ring_clk    ring byte out, from a register
+``scan_en``        in     1      -           scan shift enable, 0 in functional mode
+``scan_in``        in     17     clk, ring   scan chain inputs (chain 16 on ring_clk)
+``scan_out``       out    17     clk, ring   scan chain outputs
+=================  =====  =====  ==========  ==========================================
+
+A transfer on a valid/ready port takes place in a cycle where both are high at the
+rising edge of ``clk``. Once ``desc_valid`` or ``win_valid`` is high, it stays high and
+its data stays unchanged until the transfer. The block's own valid (``res_valid``) and
+data follow the same rule. ``rec_valid`` has no ready: a beat is taken in every cycle it
+is high, at most one cycle in any four.
+
+Descriptor
+----------
+
+``desc_data`` holds the two bases at bit offsets 0 (base 0) and 74 (base 1), then the CU
+fields. Vectors are two's complement, 1/16 luma sample.
+
+===========  =====  =================================================================
+bits         field  description
+===========  =====  =================================================================
++1:0         dir    prediction direction: 1 L0 only, 2 L1 only, 3 bi; 0 is taken as 1
++19:2        l0_x   L0 vector, horizontal
++37:20       l0_y   L0 vector, vertical
++55:38       l1_x   L1 vector, horizontal
++73:56       l1_y   L1 vector, vertical
+157:148      x8     CU column / 8 (0 to 1023)
+161:158      y8     CU row within the CTU row / 8 (0 to 15)
+164:162      wcode  log2(width) - 3 (0 to 4)
+167:165      hcode  log2(height) - 3 (0 to 4)
+168          av_a   above template available
+169          av_l   left template available
+175:170      index  parsed index (0 to 63)
+199:176      -      reserved, zero
+===========  =====  =================================================================
+
+The fields marked ``+`` are per base, counted from the base's offset. The vector of a
+list that the base does not use is ignored. A CU must lie inside its CTU row
+(``8*y8 + height <= 128``) and inside 8,192 columns. Reference indices stay with the
+partition, which fetched the windows.
+
+Window beat
+-----------
+
+===========  =====================================================================
+bits         description
+===========  =====================================================================
+119:0        even line word: sample ``n`` of the word at bits ``10n+9:10n``
+239:120      odd line word, the same layout
+242:240      slot (0 to 4)
+243          base
+244          list (0 L0, 1 L1)
+245          region (0 above, 1 left)
+247:246      line pair ``p`` (0 to 2): lines ``2p`` and ``2p+1``
+248          word (0 samples 0 to 11, 1 samples 12 to 23)
+249          last beat of the slot's window
+255:250      reserved, zero
+===========  =====================================================================
+
+A CU's window is 12 beats for each base and each list that the base uses (two regions,
+three line pairs, two words), in any order, the last one flagged. Slots are filled in
+ring order 0, 1, 2, 3, 4, 0 and so on, from 0 after a core reset, and the n-th
+descriptor after a reset uses the n-th window. ``win_ready`` is low while the next slot
+to fill still holds an earlier CU's window.
+
+Reconstructed edge beat
+-----------------------
+
+===========  =====================================================================
+bits         description
+===========  =====================================================================
+119:0        up to 12 samples, sample ``i`` at bits ``10i+9:10i``
+133:120      position: picture column (line buffer) or row within the CTU row (edge)
+137:134      count of samples, 1 to 12
+138          target: 0 line buffer, 1 edge store
+159:139      reserved, zero
+===========  =====================================================================
+
+Sample ``i`` goes to position ``pos + i``. A beat stays inside one word: for the line
+buffer ``pos mod 12 + count <= 12``, and for the edge store ``pos mod 16 + count <= 16``.
+After reconstructing a CU the partition sends its bottom row to the line buffer and its
+right column to the edge store.
+
+Result
+------
+
+===========  =====================================================================
+bits         description
+===========  =====================================================================
+1:0          prediction direction of the chosen candidate's base
+19:2         L0 vector, horizontal (zero when L0 is unused)
+37:20        L0 vector, vertical
+55:38        L1 vector, horizontal (zero when L1 is unused)
+73:56        L1 vector, vertical
+74           base
+79:75        offset index ``c[4:0]``: direction * 4 + distance
+===========  =====================================================================
+
+Results leave in acceptance order.
+
+Configuration ring
+------------------
+
+The ring carries frames of four bytes in consecutive ``ring_clk`` cycles, with
+``ring_in_valid`` high on each byte and low between frames. Each node passes every byte
+on one cycle later. A byte that follows a cycle without valid starts a new frame.
+
+======  ==================================================================
+byte    contents
+======  ==================================================================
+0       ``[7:6]`` operation: 0 none, 1 write, 2 read, 3 reply; ``[5:0]`` hops
+1       register address
+2       data ``[7:0]``
+3       data ``[15:8]``
+======  ==================================================================
+
+A write or read frame whose hop count is zero is for this node: a write takes effect
+with byte 3, and a read has bytes 2 and 3 replaced by the register's value. Either leaves
+as a reply with hop count zero. A write or read frame with a non-zero hop count leaves
+with the count decremented. Frames of operation 0 or 3 pass unchanged.
+
+Registers
+---------
+
+=======  ==========  ====  ======  ======================================================
+address  name        type  reset   bits
+=======  ==========  ====  ======  ======================================================
+0x00     ``ID``      RO    0x0A7C  block identifier
+0x01     ``CONFIG``  RW    0x0003  ``[0]`` above_en, ``[1]`` left_en, others read zero
+0x02     ``STATUS``  RO    0x0000  ``[0]`` slot_error, ``[1]`` rec_overflow, ``[15:8]``
+                                   results delivered since the core reset, modulo 256
+=======  ==========  ====  ======  ======================================================
+
+Other addresses read zero and ignore writes. ``slot_error`` is set by a window beat for
+another slot than the one being filled, and ``rec_overflow`` by a ``rec_`` beat that
+found the queue full; both stay set until a core reset. ``STATUS`` reaches the ring
+through a continuous snapshot, at most 300 ns old.
+
+Where requests meet
+-------------------
+
+========================================  ============================================
+case                                      outcome
+========================================  ============================================
+window beat and lane read on one macro    The read goes first; the write waits in the
+                                          lane's queue for a free cycle. A beat only
+                                          writes a slot that no CU is using, so no read
+                                          sees a partly written window.
+``rec_`` beat and template read           The template sees every beat accepted up to
+                                          and including the descriptor's acceptance
+                                          cycle, and none accepted later.
+two ``rec_`` beats on one word            Applied in arrival order.
+configuration write and a CU in flight    A CU uses the configuration that the core
+                                          holds at its acceptance. A CU accepted 300 ns
+                                          or more after the write's byte 3 sees the new
+                                          value; one accepted before byte 3 sees the
+                                          old; in between the order is free.
+result and the next acceptance            Independent; results keep acceptance order.
+========================================  ============================================
+
+Resets
+------
+
+Both resets may come at any time, alone or together, and must each last the minimum
+length of the specification (8 cycles of their own clock, both clocks running). After
+``rst_n`` rises, ``rec_valid`` stays low for 6 ``clk`` cycles; after ``ring_rst_n``
+rises, ``ring_in_valid`` stays low for 6 ``ring_clk`` cycles. ``desc_ready``,
+``win_ready`` and ``res_valid`` are low during a core reset, and ``ring_out_valid``
+during a ring reset. A core reset drops the CUs in flight and their windows; the
+partition starts again from slot 0. After a core reset ``desc_ready`` stays low until the
+configuration has crossed from the ring.

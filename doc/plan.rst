@@ -1,0 +1,453 @@
+fassaite-armc specification
+===========================
+
+fassaite-armc is the merge-offset expansion and template-matching reorder unit of the
+inter-prediction partition of an enhanced-compression video decoder. Each decoder core of
+the media SoC carries one instance. For every coding unit (CU) the partition sends two
+base merge candidates. The unit expands each base into 32 offset candidates, costs all 64
+by template matching, sorts the costs and returns the candidate at the index that the
+partition parsed from the bitstream.
+
+The unit is one flat ASAP7 hard macro, level and top module ``fassaite_armc``, clocked at
+1.41 GHz (709 ps) at SS, 0.63 V, 100 C, with about 85,000 placed cells and 14 SRAM macros.
+Ports, fields, registers and ordering rules are in the interface specification (document
+*fassaite-armc interface*). This document fixes the function, the micro-architecture,
+the timing of every step, the floorplan and the clocking.
+
+Function
+--------
+
+Vectors are signed 18-bit values in 1/16 luma sample. ``clip18(v)`` limits a value to
+-131072 .. 131071.
+
+Candidates
+~~~~~~~~~~
+
+Candidate index ``c`` (0 to 63) is made of base ``b = c[5]``, direction ``d = c[4:2]``
+and distance ``k = c[1:0]``. The offset magnitude is ``m = 4 << k`` (1/4, 1/2, 1 and 2
+samples). The directions are:
+
+=====  ===========  =====  ===========
+``d``  (sx, sy)     ``d``  (sx, sy)
+=====  ===========  =====  ===========
+0      (+1, 0)      4      (+1, +1)
+1      (-1, 0)      5      (-1, -1)
+2      (0, +1)      6      (+1, -1)
+3      (0, -1)      7      (-1, +1)
+=====  ===========  =====  ===========
+
+The offset is ``(sx*m, sy*m)``. Each base has a prediction direction ``dir`` (L0 only,
+L1 only or bi) and one vector per list. The candidate's vectors are:
+
+* L0 only: ``L0 = clip18(base.L0 + offset)``.
+* L1 only: ``L1 = clip18(base.L1 + offset)``.
+* bi: ``L0 = clip18(base.L0 + offset)`` and ``L1 = clip18(base.L1 - offset)`` (the L1
+  offset is mirrored).
+
+Each component is clipped on its own.
+
+Templates
+~~~~~~~~~
+
+The CU lies at luma position ``(x, y)`` with ``x`` and ``y`` multiples of 8, width ``W``
+and height ``H`` from 8 to 128. The current template is the reconstructed row above and
+the column left of the CU:
+
+* above: ``Ta`` samples at row ``y - 1``, columns ``x .. x + Ta - 1``, with ``Ta = 8`` when
+  ``W = 8`` and 16 otherwise;
+* left: ``Tl`` samples at column ``x - 1``, rows ``y .. y + Tl - 1``, with ``Tl = 8`` when
+  ``H = 8`` and 16 otherwise.
+
+A side is used when the descriptor marks it available and the configuration enables it
+(``CONFIG.above_en``, ``CONFIG.left_en``). A side that is not used adds nothing to any
+cost. With neither side in use every cost is zero and the order is the candidate order.
+
+Samples are 10-bit. The reference template of a candidate is the same template displaced
+by the candidate's vector and interpolated bilinearly. For a vector component ``v``, the
+integer part is ``v >> 4`` (arithmetic) and the fraction ``f = v & 15``. For a template
+sample at picture position ``(px, py)``, with ``A`` the reference sample at
+``(px + (vx >> 4), py + (vy >> 4))``, ``B`` the one to its right, ``C`` the one below
+``A`` and ``D`` the one below ``B``:
+
+.. code-block:: text
+
+   pred = ((16-fx)*(16-fy)*A + fx*(16-fy)*B + (16-fx)*fy*C + fx*fy*D + 128) >> 8
+
+There is no intermediate rounding, so the result does not depend on the order in which
+the two directions are computed. A bi-predicted candidate averages its two lists with
+rounding half up: ``pred = (pred0 + pred1 + 1) >> 1``. The cost is the sum of absolute
+differences over the used template samples, at most 32 x 1023, so 15 bits.
+
+Sorting and selection
+~~~~~~~~~~~~~~~~~~~~~
+
+The 64 keys ``(cost, c)`` are sorted ascending, so equal costs go to the lower candidate
+index. The result is the candidate at position ``parsed_index`` of the sorted list, with
+its vectors as above, its base prediction direction, its base and its offset index
+``c[4:0]``. The vector of an unused list is returned as zero.
+
+Reference windows
+~~~~~~~~~~~~~~~~~
+
+The partition fetches the reference samples and writes them into the unit as windows, one
+per base and used list. A window is anchored at the integer part of the base vector,
+``ix = base.vx >> 4`` and ``iy = base.vy >> 4``, and has two regions of six lines of 21
+samples, stored as 24 samples a line (samples 21 to 23 are written as zero and never
+read):
+
+* above region: line ``j`` (0 to 5) is picture row ``y - 1 + iy - 2 + j``, sample ``s``
+  (0 to 23) is column ``x + ix - 2 + s``;
+* left region, stored transposed: line ``j`` is picture column ``x - 1 + ix - 2 + j``,
+  sample ``s`` is row ``y + iy - 2 + s``.
+
+Offsets reach two samples and the bilinear filter one more, so every candidate of the base
+reads inside its window. A clipped candidate vector lies between the base and the
+unclipped vector, so the same holds. For a candidate vector ``(cx, cy)`` the relative
+integer offsets are ``dx = (cx >> 4) - ix`` and ``dy = (cy >> 4) - iy``, both in -2 .. 2.
+Above template sample ``i`` then reads lines ``dy + 2`` and ``dy + 3`` at samples
+``i + dx + 2`` and ``i + dx + 3``. Left template sample ``i`` reads lines ``dx + 2`` and
+``dx + 3`` at samples ``i + dy + 2`` and ``i + dy + 3``; in the transposed region the
+fraction ``fy`` weights along the line and ``fx`` across the lines.
+
+Lines are kept in pairs: line pair ``p`` (0 to 2) is the even line ``2p`` and the odd line
+``2p + 1``. Even lines live in a lane's even macro and odd lines in its odd macro. Each
+line is two words of 12 samples (word 0 holds samples 0 to 11).
+
+Micro-architecture
+------------------
+
+.. code-block:: text
+
+   desc_ --> armc_expand --(issue, per lane)--> armc_cost_lane x LANES --(costs)--> armc_sorter
+               |   ^                               ^      ^                              |
+               |   | slot, credits                 |      | window writes                | selected index
+               v   |                               |      |                              v
+   win_, rec_ -> armc_window_fill ----(template broadcast)   armc_result --> res_
+                                                             armc_ring  <--> ring_ (ring_clk)
+
+The size parameter is ``LANES`` in ``armc_pkg``: 5 here, accepted from 2 to 6. The design
+elaborates and works at every value in that range; the throughput bound is met only at 2,
+4 and 5 (see Throughput and latency).
+
+Lane table
+~~~~~~~~~~
+
+The 64 candidates form one sequence, dealt to lanes in contiguous runs. Lane ``l`` takes
+``n_l`` candidates, ``ceil(64 / LANES)`` for ``l < 64 mod LANES`` (or for every lane when
+``LANES`` divides 64) and ``floor(64 / LANES)`` otherwise. At five lanes that is 13, 13,
+13, 13 and 12.
+
+Sequence position ``q`` (0 to 63) holds base ``q >> 5``. Within a base, positions run
+through four direction pairs, eight positions each. The first direction of a pair takes
+distances 3, 2, 1, 0 and the second takes 0, 1, 2, 3, so the integer offsets move one way
+and a lane reloads few lines.
+
+======  ======================================
+base    direction pairs in order
+======  ======================================
+0       (5, 4), (7, 6), (3, 2), (1, 0)
+1       (1, 0), (3, 2), (5, 4), (7, 6)
+======  ======================================
+
+At five lanes, lane 2 serves both bases and takes the horizontal axial candidates of each
+(the end of base 0 and the start of base 1), whose above pair never changes. A lane
+serves base ``b`` when its run contains a position of that base. Window beats of base
+``b`` go only to the lanes that serve it (lanes 0 to 2 for base 0 and 2 to 4 for base 1
+at five lanes).
+
+Classes and frames
+~~~~~~~~~~~~~~~~~~
+
+A CU is of class U when both bases are uni-predicted, and of class B when either base is
+bi-predicted. Every lane works candidate by candidate in frames of ``P`` cycles, 4 in
+class U and 8 in class B, whatever the CU size. A region of 8 samples runs its second
+chunk as an idle chunk that adds nothing, and an unused side is computed and masked. This
+keeps one schedule and one latency per prediction type, which the partition needs, at
+the price of throughput on small CUs. A uni-predicted base in a class B CU runs its second
+pass idle. The chunk order in a frame is:
+
+========  ==========================================================================
+class     chunks, one a cycle
+========  ==========================================================================
+U         above 0, above 1, left 0, left 1
+B         above 0 L0, above 0 L1, above 1 L0, above 1 L1, left 0 L0, left 0 L1,
+          left 1 L0, left 1 L1
+========  ==========================================================================
+
+A chunk is eight template samples (chunk 0 holds samples 0 to 7). In class B, "L0" and
+"L1" mean the first and the second pass; a uni-predicted L1 base uses the first pass.
+
+Lane ``l`` starts ``l >> 1`` cycles after lane 0 (0, 0, 1, 1, 2 at five lanes), so lanes
+0 and 1, lanes 2 and 3, and lane 4 finish candidates in different cycles of a frame and
+the sorter never receives more than two costs in a cycle.
+
+Pair registers and SRAM reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has four pair registers: above and left for each pass. A pair register holds an
+even and an odd line, both words, and a tag for each line (valid, slot, base, list,
+region, line pair). A candidate needs lines ``r`` and ``r + 1`` of each region
+(``r = dy + 2`` above, ``r = dx + 2`` left), which are always one even and one odd line.
+A line whose tag already matches is not read again, so a step of one line reloads one
+line from one macro and leaves the other macro free.
+
+A line load is two reads of one macro in consecutive cycles, word 0 first. The macro
+address is driven from a register during the cycle of the read, and the read data is
+loaded into the pair register at the end of the following cycle. The loads for a
+candidate take place during the frame before its compute frame, in fixed cycles:
+
+========  ================================================================
+class     read cycles within frame ``k``
+========  ================================================================
+U         0-1 above of candidate ``k+1``; 2-3 left of ``k+1``
+B         0-1 left L1 of candidate ``k``; 2-3 above L0 of ``k+1``;
+          4-5 above L1 of ``k+1``; 6-7 left L0 of ``k+1``
+========  ================================================================
+
+Each of these cycles is a read of the even macro, the odd macro, both or neither,
+depending on the tags. A cycle in which a macro is not read is free for one write from
+that macro's write queue. Lane reads always have priority, because the schedule is fixed.
+
+The first candidate of a CU is loaded in the lane's last frame of the previous CU when
+the two CUs are of the same class and follow each other without a gap. Otherwise the lane
+runs a load frame of the new class before it, with the same read cycles. A CU's first
+candidate always has a new slot, so its lines are always read.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+A chunk computed in cycle ``u`` passes four register stages:
+
+#. end of ``u``: sample selection and horizontal interpolation. From each of the pair's
+   two lines, nine samples starting at ``s0 = 8 * chunk + d + 2`` (``d = dx`` above,
+   ``dy`` left) are selected, and ``h = 16*a + f*(a' - a)`` is formed for eight
+   neighbouring pairs (``f = fx`` above, ``fy`` left).
+#. end of ``u + 1``: vertical interpolation and rounding,
+   ``pred = (16*h0 + g*(h1 - h0) + 128) >> 8`` (``g = fy`` above, ``fx`` left).
+#. end of ``u + 2``: averaging with the previous cycle's pass 0 prediction in class B, and
+   the absolute difference against the template; masked chunks give zero.
+#. end of ``u + 3``: adder tree of the eight differences and accumulation into the cost.
+
+The cost of a candidate is valid at the lane output in cycle ``u_last + 4``, one cycle
+long, with its candidate index. The lane's copy of the current template (16 above and 16
+left samples) is loaded from window fill's broadcast register while the CU's first chunk
+is in stage 2.
+
+Expansion and issue
+~~~~~~~~~~~~~~~~~~~
+
+At acceptance the descriptor is registered. Expansion decodes it and, for each lane,
+computes the lane's candidates one at a time from the lane table: index, base, slot, and
+for each pass the list, ``dx``, ``fx``, ``dy`` and ``fy``, with the CU's masks (above and
+left in use, above and left of 16 samples) and the class. Candidate ``k`` of lane ``l``
+is issued to the lane in cycle ``a + 2 + (l >> 1) + k*P``, where ``a`` is the acceptance
+cycle. The lane loads it in the frame that starts the next cycle and computes it in the
+frame after that, so its compute frame starts at ``a + 3 + (l >> 1) + (k + 1)*P``.
+
+Acceptance
+~~~~~~~~~~
+
+``desc_ready`` comes from a register. It is high in cycle ``t`` only when, as seen in
+cycle ``t - 1``:
+
+* neither reset is asserted, no descriptor was accepted in ``t - 1``, and the
+  configuration has reached the core since the last core reset;
+* the oldest slot that holds a window (the next slot to consume, in ring order) is
+  resident;
+* a result credit is free (three credits, taken at acceptance and returned at the
+  ``res_`` handshake);
+* the issue sequencer can start the CU at its fixed offset.
+
+The sequencer allows the next acceptance ``a'`` after an acceptance ``a`` of class ``X``
+when ``a' >= a + n0*P(X)`` for a CU of the same class, and ``a' >= a + (n0 + 1)*P(X)``
+for a CU of the other class, where ``n0 = ceil(64 / LANES)``. The extra frame lets every
+lane drain before the new class's load frame. Because ``desc_ready`` is decided a cycle
+early, the class of the waiting descriptor is taken from ``desc_data`` in cycle
+``t - 1`` when ``desc_valid`` was high there (the port rule keeps it stable until
+accepted); when ``desc_valid`` was low, the other class is assumed. No descriptor waits
+inside the block after acceptance.
+
+Window slots
+~~~~~~~~~~~~
+
+Window fill holds five slots, filled and consumed in ring order. A slot is free, filling,
+written (last beat accepted), resident, or in use. ``win_ready`` is high only when the
+next slot to fill is free or filling and every lane has queue room for the beats already
+in flight (a credit of four words for each macro queue, taken when a beat that targets
+the lane is accepted and returned when the word is written). A beat whose slot field is
+not the slot being filled is dropped and sets ``STATUS.slot_error``.
+
+A written slot becomes resident only once every target lane has written every word of it
+into its macros: each lane reports which slots still have words in its queues, and window
+fill also waits for the beats in its own pipeline. A slot in use is released
+``(n0 + 1)*P + 5`` cycles after its CU's acceptance, after the CU's last pair load.
+
+Line buffer, edge store and the template
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The line buffer holds, for every column of the picture, the lowest reconstructed sample
+so far in the current CTU row. At the start of a CTU row that is the row above it, and
+in z-scan order it is exactly the above template of every CU. Three 256 x 128 macros hold
+768 words of 12 samples (9,216 columns), word ``w = x / 12`` in macro ``w mod 3`` at
+address ``w / 3``. Any 16 consecutive columns lie in at most three consecutive words,
+which are in three different macros, so the above template is one read cycle.
+
+The edge store holds, for each of the 128 rows of the current CTU row, the rightmost
+reconstructed sample so far, which at the start of a CTU is the left CTU's right column.
+Word ``r >> 4`` (0 to 7) of the 64 x 256 macro holds rows ``16*(r >> 4)`` to
+``16*(r >> 4) + 15`` in its low 160 bits. The left template is one or two words.
+
+Both memories are written from ``rec_`` beats through a queue of four entries, aligned
+to the word at entry (word address, 12 or 16 sample mask, data). A whole line-buffer word
+is one write. A partial word is a read-modify-write, one beat at a time, in at most three
+cycles. After each acceptance ``a``, cycles ``a + 2`` and ``a + 3`` are reserved for the
+template: the three line-buffer macros are read in ``a + 2`` and the edge store in
+``a + 2`` and ``a + 3``, and the queue issues no access to these macros then. The words
+read are then overlaid, oldest first, with every queue entry that was accepted no later
+than the acceptance cycle, so the template sees every ``rec_`` beat accepted up to and
+including cycle ``a``, and none after. The aligned 16 above and 16 left samples are
+loaded into the broadcast register at the end of ``a + 5``, where they stay until the
+next CU's template replaces them.
+
+Sorter
+~~~~~~
+
+Lane costs are collected in two ports, even lanes on one and odd lanes on the other (the
+stagger keeps at most one lane of each port valid in a cycle). Two transport stages carry
+them to the sorter, and the second orders the two keys. The key is ``{cost, c}``, 21 bits,
+and a free entry counts as larger than any key. In the cycle a key pair arrives, each of
+the 64 entries compares itself with both keys and chooses among itself, its two upper
+neighbours and the two new keys, so both keys are inserted in that cycle. The key
+registers are copied so that no copy drives more than 24 loads; each copy's name ends in
+``_dup`` and an index.
+
+The sorter counts insertions. The first insertion of a CU treats the array as empty. In
+the cycle after the 64th insertion the entry at the CU's parsed index is read, while the
+next CU's first insertion may already take place.
+
+Result logic
+~~~~~~~~~~~~
+
+Result logic keeps, for each CU in flight, the two bases and the parsed index, in a queue
+of three written at acceptance. It supplies the oldest CU's parsed index to the sorter,
+regenerates the selected candidate's vectors and clips them (two register stages), and
+writes ``res_data`` into a result queue of three entries, from which ``res_valid`` is
+driven by a register. A result always has a place, because its credit was taken at
+acceptance.
+
+Configuration ring
+~~~~~~~~~~~~~~~~~~
+
+The ring node runs on ``ring_clk``. It holds ``CONFIG`` and a snapshot of ``STATUS``.
+Configuration reaches the core through a four-phase request and acknowledge handshake
+that runs continuously: the ring side copies ``CONFIG`` into a hold register and raises
+the request; the core side, after a two-flop synchronizer, copies the hold register and
+acknowledges; the request and acknowledge then fall and the next round begins. A write
+therefore never waits and is never lost, and a reset of either side leaves the handshake
+in a state from which it carries on. Status reaches the ring the same way in the other
+direction. The core samples its configuration copy at acceptance, so a change takes
+effect between CUs.
+
+Throughput and latency
+----------------------
+
+Every figure below is at five lanes, with ``n0 = 13``.
+
+==========================================  ===========  ===========
+figure                                      class U      class B
+==========================================  ===========  ===========
+issue length ``n0 * P`` (CU interval)       52           104
+first compute frame ``S`` after acceptance  7            11
+latency, acceptance to ``res_valid``        69           125
+extra interval after a change of class      4            8
+==========================================  ===========  ===========
+
+A uni-predicted 16x16 CU takes 52 cycles against the bound of 256 / 5 = 51.2 rounded up,
+and returns its result 69 cycles after acceptance against 72. The latency is the same for
+every CU of a class, because every step after acceptance has a fixed length and
+``res_ready`` high lets the result out at once.
+
+==================================================================  ========  ========
+step (lanes 2 and 3, which finish last)                             cycle     length
+==================================================================  ========  ========
+acceptance                                                          a         1
+descriptor register, expansion of candidate 0                       a+1       1
+issue of candidate 0 (stagger 1)                                    a+3       1
+load frame of candidate 0                                           a+4       4
+compute frames of candidates 0 to 12                                a+8       52
+last chunk through lane stages 1 to 4                               a+59      4
+lane cost output                                                    a+63      1
+transport stages 1 and 2                                            a+64      2
+insertion of the last cost                                          a+65      1
+selection at the parsed index                                       a+66      1
+vector regeneration, clip and result queue                          a+67      2
+``res_valid`` high                                                  a+69
+==================================================================  ========  ========
+
+Lanes 0 and 1 insert their last costs at ``a + 64`` and lane 4 at ``a + 62``. The next
+CU of class U inserts its first costs at ``a + 68`` at the earliest, after the last cost
+of the previous CU. In general the latency is ``(n0 + 1)*P + s + 12`` where ``s`` is the
+largest stagger among lanes with ``n0`` candidates.
+
+At three or six lanes whole candidates per lane give ``4 * ceil(64 / LANES)`` cycles (88
+and 44), over ``256 / LANES`` (85.3 and 42.7), so those sizes miss the throughput bound;
+splitting candidates by chunk would be needed.
+
+SRAM port budget
+~~~~~~~~~~~~~~~~
+
+A uni-predicted 16x16 CU gives each lane 52 port cycles a macro. Window writes take 12
+of them for each base the lane serves (24 at the shared lane). The schedule model of the
+project simulates every macro port cycle by cycle for every base fraction and reports the
+worst occupancy and whether a sustained stream holds 52 cycles a CU (104 in class B).
+
+Resets
+------
+
+==============  ==============  ===================================================
+reset           minimum length  after release
+==============  ==============  ===================================================
+``rst_n``       8 ``clk``       ``rec_valid`` stays low for 6 ``clk`` cycles
+``ring_rst_n``  8 ``ring_clk``  ``ring_in_valid`` stays low for 6 ``ring_clk`` cycles
+==============  ==============  ===================================================
+
+Each reset enters through a synchronizer of two flip-flops with an asynchronous clear
+(outside the scan chains) followed by two ordinary flip-flops. Only the last stage is
+used, as a synchronous reset, in clock-gate enables and on the port handshakes, so the
+reset asserts two edges after the pin falls, without metastability reaching the ports,
+and releases four edges after the pin rises. Clock-gate enables are ORed with the reset,
+so every register behind a gate sees it. The minimum length covers the two edges of
+assertion, the gate's latch, one gated edge and margin. Both clocks must run during a
+reset.
+
+A core reset alone clears every CU in flight, the window slots, the ``rec_`` queue and
+the credits, and drops the results not yet delivered. ``desc_ready``, ``win_ready`` and
+``res_valid`` are low from the second edge after ``rst_n`` falls until after release;
+``desc_ready`` then waits for the configuration to arrive from the ring. The line buffer
+and edge store keep their contents. A ring reset alone clears the ring node, the frames
+in flight and ``CONFIG`` to its reset value, which then reaches the core through the
+handshake; CUs already accepted are not affected.
+
+Clocks and test
+---------------
+
+``clk`` comes from the west edge and ``ring_clk`` from the north edge; they are
+asynchronous. ``ring_clk`` clocks only the ring node and its side of the two crossings.
+Clock gates (an ICG with its test enable on ``scan_en``) serve each lane, the sorter,
+expansion and window fill. In scan shift both clocks run at 100 MHz and ``scan_en`` is
+high. Full scan uses 17 chains, 16 in the ``clk`` domain and chain 16 in the ``ring_clk``
+domain. ASAP7 scan flip-flops have only an inverted output, so chains invert between
+stages.
+
+Floorplan
+---------
+
+The core is about 166 um wide (north edge) by 332 um high (west edge) at 63% starting
+utilization, cells and macros over the core. The west strip holds the port registers and
+the three line-buffer macros. Two columns of three tiles hold lanes 0 and 1 at the top,
+the control centre and lane 2 in the middle, and lanes 3 and 4 at the bottom. A lane tile
+is its two window macros mirrored, even at MY and odd at R0, with their pin edges facing
+a channel of about 37 um that holds the lane's logic. The control centre holds expansion,
+the sorter, result logic and the edge macro, within one tile of every lane. Macros
+obstruct M1 to M4, so buses cross them on M5 to M7. Signal routing uses M1 to M7, and M8
+and M9 carry the power mesh, whose M9 straps are the block's supply pins.
