@@ -1,0 +1,43 @@
+# TOOL COMMANDS
+GATESYN := gatesyn
+LAYPNR := $(shell command -v laypnr)
+POPPY := poppy
+EQCHECK := eqcheck
+TOOL_THREADS ?= 8
+
+DESIGN ?= fassaite_armc
+FLOW_BUILD ?= build/flow
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# SYNTHESIS
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SYNTH_SDC ?= constraints/func.sdc
+SYNTH_DIR := $(FLOW_BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+SRAM_MACROS := fakeram_256x128 fakeram7_64x256
+SYNTH_UNITS := armc_expand armc_window_fill armc_cost_lane armc_sorter armc_result armc_ring
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(FLOW_BUILD)/synth.sum: FORCE
+	$(call fingerprint,$(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl,$(shell $(GATESYN) --version) $(RTL_FILES) $(SYNTH_UNITS) $(TOOL_THREADS))
+
+$(SYNTH_NETLIST): $(FLOW_BUILD)/synth.sum
+	@mkdir -p $(SYNTH_DIR)
+	rm -f $@
+	DESIGN_NAME=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) SRAM_MACROS="$(SRAM_MACROS)" \
+	SYNTH_UNITS="$(SYNTH_UNITS)" TOOL_THREADS=$(TOOL_THREADS) \
+	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+# LAYOUT
+# The stock flow runs every step on the place-and-route tool. Its do- targets
+# redo a stage unconditionally; flow/flow.mk decides when that is needed.
+PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS)
+PNR_RUN = $(LAYPNR) -no_init -threads $(TOOL_THREADS) -exit
+PNR_VERSION := $(shell $(LAYPNR) -version)
