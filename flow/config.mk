@@ -1,0 +1,54 @@
+export DESIGN_NAME = fassaite_armc
+export DESIGN_NICKNAME = fassaite_armc
+export PLATFORM = asap7
+
+FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# LIBRARIES
+# Registers and clock buffers come from the first Vt named (LVT).
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# The platform bars the scan flops and clock gates that the design holds, and
+# would overwrite a plain assignment. Flops without a scan twin and SLVT
+# registers stay barred through every repair.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* \
+                                 *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+
+# FLOORPLAN
+# Die 166.32 x 332.64 um (west edge exactly twice the north edge), core inset
+# by 4 rows (1.08 um) on every side: 164.16 x 330.48 um, 1,224 rows of 0.27 um.
+# Cells of 14,400 um2 and macros of 19,814 um2 fill 63% of it.
+export DIE_AREA = 0 0 166.32 332.64
+export CORE_AREA = 1.08 1.08 165.24 331.56
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export PIN_ORDER_FILE = $(FLOW_DIR)/pin_order.txt
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export PRE_MACRO_PLACE_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# Macros are placed by script, so the macro placer finds none left to place.
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/floorplan_report.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.66
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+export SCAN_CHAINS = 16
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,62 @@
+source [file join [file dirname [info script]] regions.tcl]
+set block [ord::get_db_block]
+
+# CELLS AND UTILIZATION
+# Taps count toward utilization but not as placed cells.
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set cells 0
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match TAPCELL* [$master getName]]} {
+        set tap_area [expr {$tap_area + $area}]
+    } else {
+        incr cells
+        set cell_area [expr {$cell_area + $area}]
+        if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+    }
+}
+utl::report [format "Placed cells %d, cell area %.0f um2, utilization %.1f%%, SLVT %.1f%% of cells" \
+    $cells $cell_area [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}] [expr {100.0 * $slvt / $cells}]]
+
+# TIMING
+# Slow corner, placement parasitics, ideal clocks.
+utl::report [format "Setup WNS %.1f ps, TNS %.0f ps, hold WNS %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Unit of a pin: the path of the kept module its cell lies in
+proc unit_of {pin} {
+    set name [get_full_name $pin]
+    if {[regexp {^((?:g_lane\\?\[\d+\\?\]\.)?u_[a-z]+)\.} $name -> unit]} { return $unit }
+    expr {[get_property $pin is_port] ? "port" : "top"}
+}
+
+# The worst path to each of the 40 worst endpoints, with its units and the
+# number of cells it passes
+utl::report [format "%8s %5s  %-16s %-16s %s" slack depth from_unit to_unit "startpoint -> endpoint"]
+foreach path [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    set cells_on_path {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {![get_property $pin is_port]} { dict set cells_on_path [get_full_name [$pin instance]] 1 }
+    }
+    set depth [expr {[dict size $cells_on_path] - ![get_property $start is_port] - ![get_property $end is_port]}]
+    utl::report [format "%8.1f %5d  %-16s %-16s %s -> %s" [get_property $path slack] \
+        $depth [unit_of $start] [unit_of $end] \
+        [get_full_name $start] [get_full_name $end]]
+}
+
+# REGIONS
+report_region_density
+
+write_def $::env(RESULTS_DIR)/3_place.def
