@@ -1,0 +1,180 @@
+// Template read addresses, queue overlay, alignment and the broadcast register.
+module armc_fill_template
+  import armc_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     acc_q,
+  input  logic [13:0]              position,  // y8 and x8 of the descriptor
+  output logic                     tmpl_second,
+  output logic                     busy,
+
+  output logic [2:0][7:0]          above_addr,
+  output logic [2:0]               above_read,
+  output logic [2:0]               edge_first,
+  output logic [2:0]               edge_second,
+
+  input  logic [3:0]               entry_valid,
+  input  logic [3:0]               entry_visible,
+  input  logic [3:0]               entry_edge,
+  input  logic [3:0][1:0]          entry_macro,
+  input  logic [3:0][7:0]          entry_addr,
+  input  logic [3:0][15:0]         entry_mask,
+  input  logic [3:0][159:0]        entry_data,
+
+  input  logic [2:0][WORD_BITS-1:0] above_rdata,
+  input  logic [159:0]             edge_rdata,
+
+  output logic [TMPL_BITS-1:0]     tmpl
+);
+
+  // ADDRESSES
+  // x = 8 * x8 = 72 * group + 8 * rest with group = x8 / 9 (a multiply by
+  // 911 / 2^13, exact for ten bits), so the first word, its macro and the
+  // sample offset in it follow from rest alone. The offset is 0, 4 or 8, so
+  // the 16 columns never reach a third word.
+  logic [9:0]  x8;
+  logic [6:0]  group;
+  logic [3:0]  rest;
+  logic [1:0]  first_macro;
+  logic        first_carry;
+  logic [1:0]  first_offset;                    // in fours of samples
+
+  assign x8 = position[9:0];
+  assign group = 7'((20'(x8) * 20'd911) >> 13);
+  assign rest = 4'(x8 - 10'(group) * 10'd9);
+
+  always_comb begin
+    case (rest)
+      4'd0:    {first_macro, first_carry, first_offset} = {2'd0, 1'b0, 2'd0};
+      4'd1:    {first_macro, first_carry, first_offset} = {2'd0, 1'b0, 2'd2};
+      4'd2:    {first_macro, first_carry, first_offset} = {2'd1, 1'b0, 2'd1};
+      4'd3:    {first_macro, first_carry, first_offset} = {2'd2, 1'b0, 2'd0};
+      4'd4:    {first_macro, first_carry, first_offset} = {2'd2, 1'b0, 2'd2};
+      4'd5:    {first_macro, first_carry, first_offset} = {2'd0, 1'b1, 2'd1};
+      4'd6:    {first_macro, first_carry, first_offset} = {2'd1, 1'b1, 2'd0};
+      4'd7:    {first_macro, first_carry, first_offset} = {2'd1, 1'b1, 2'd2};
+      default: {first_macro, first_carry, first_offset} = {2'd2, 1'b1, 2'd1};
+    endcase
+  end
+
+  // Macro m holds the first or second word at address 2 * group +
+  // first_carry, or at the next address when m comes before the first
+  // word's macro. The macro after the second word is not read.
+  always_comb begin
+    for (int m = 0; m < 3; m++) begin
+      above_addr[m] = {group, first_carry} + 8'(2'(m) < first_macro);
+      above_read[m] = 2'(m) != ((first_macro == 2'd0) ? 2'd2 : first_macro - 2'd1);
+    end
+  end
+
+  assign edge_first = position[13:11];
+  assign edge_second = position[13:11] + 3'd1;
+
+  // STEPS
+  logic second_q;
+  logic third_q;
+  logic fourth_q;
+  logic fifth_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second_q <= 1'b0;
+      third_q <= 1'b0;
+      fourth_q <= 1'b0;
+      fifth_q <= 1'b0;
+    end else begin
+      second_q <= acc_q;
+      third_q <= second_q;
+      fourth_q <= third_q;
+      fifth_q <= fourth_q;
+    end
+  end
+
+  assign tmpl_second = second_q;
+  assign busy = acc_q | second_q | third_q | fourth_q | fifth_q;
+
+  // ALIGNMENT CONTROLS
+  logic [1:0] macro_q;
+  logic [1:0] offset_q;
+  logic       odd_q;
+
+  always_ff @(posedge clk) begin
+    if (second_q) begin
+      macro_q <= first_macro;
+      offset_q <= first_offset;
+      odd_q <= position[10];
+    end
+  end
+
+  // OVERLAY
+  // Visible entries are matched against the words read while the queue is
+  // still: it neither writes nor drops an entry before the cycle after the
+  // match.
+  logic [1:0][1:0] word_macro;
+  logic [1:0][3:0] hit_above_q;
+  logic [1:0][3:0] hit_edge_q;
+
+  assign word_macro[0] = macro_q;
+  assign word_macro[1] = (macro_q == 2'd2) ? 2'd0 : macro_q + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (third_q) begin
+      for (int e = 0; e < 4; e++) begin
+        for (int j = 0; j < 2; j++)
+          hit_above_q[j][e] <= entry_valid[e] && entry_visible[e] && !entry_edge[e] && entry_macro[e] == word_macro[j] && entry_addr[e] == above_addr[word_macro[j]];
+        hit_edge_q[0][e] <= entry_valid[e] && entry_visible[e] && entry_edge[e] && entry_addr[e][2:0] == edge_first;
+        hit_edge_q[1][e] <= entry_valid[e] && entry_visible[e] && entry_edge[e] && entry_addr[e][2:0] == edge_second;
+      end
+    end
+  end
+
+  logic [1:0][WORD_BITS-1:0] above_word_q;
+  logic [1:0][159:0]         edge_word_q;
+
+  always_ff @(posedge clk) begin
+    if (third_q) begin
+      for (int j = 0; j < 2; j++)
+        above_word_q[j] <= above_rdata[word_macro[j]];
+      edge_word_q[0] <= edge_rdata;
+    end else if (fourth_q) begin
+      for (int j = 0; j < 2; j++)
+        above_word_q[j] <= WORD_BITS'(overlay({40'd0, above_word_q[j]}, hit_above_q[j]));
+      edge_word_q[0] <= overlay(edge_word_q[0], hit_edge_q[0]);
+      edge_word_q[1] <= overlay(edge_rdata, hit_edge_q[1]);
+    end
+  end
+
+  // BROADCAST REGISTER
+  logic [2*WORD_BITS-1:0] row;
+  logic [159:0]           above;
+  logic [159:0]           left;
+
+  assign row = above_word_q;
+
+  always_comb begin
+    case (offset_q)
+      2'd1:    above = row[4*SAMPLE_BITS +: 160];
+      2'd2:    above = row[8*SAMPLE_BITS +: 160];
+      default: above = row[159:0];
+    endcase
+    left = odd_q ? {edge_word_q[1][79:0], edge_word_q[0][159:80]} : edge_word_q[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifth_q)
+      tmpl <= {left, above};
+  end
+
+  // Later entries are newer, so they are laid on last.
+  function automatic logic [159:0] overlay(input logic [159:0] word, input logic [3:0] hit);
+    logic [159:0] result;
+    result = word;
+    for (int e = 0; e < 4; e++)
+      for (int p = 0; p < 16; p++)
+        if (hit[e] && entry_mask[e][p])
+          result[p*SAMPLE_BITS +: SAMPLE_BITS] = entry_data[e][p*SAMPLE_BITS +: SAMPLE_BITS];
+    return result;
+  endfunction
+
+endmodule
