@@ -22,11 +22,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* 
                                  *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 
 # FLOORPLAN
-# Die 166.32 x 332.64 um (west edge exactly twice the north edge), core inset
-# by 4 rows (1.08 um) on every side: 164.16 x 330.48 um, 1,224 rows of 0.27 um.
-# Cells of 14,400 um2 and macros of 19,814 um2 fill 63% of it.
-export DIE_AREA = 0 0 166.32 332.64
-export CORE_AREA = 1.08 1.08 165.24 331.56
+# The first synthesis gave 17,707 um2 of cells beside 19,814 um2 of macros, so
+# a core of 59,560 um2 holds them at 63%. Die 174.42 x 348.84 um (west edge
+# exactly twice the north edge), core inset by 4 rows (1.08 um) on every side:
+# 172.26 x 346.68 um, 1,284 rows of 0.27 um, 62.8% full at synthesis.
+export DIE_AREA = 0 0 174.42 348.84
+export CORE_AREA = 1.08 1.08 173.34 347.76
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export PIN_ORDER_FILE = $(FLOW_DIR)/pin_order.txt
