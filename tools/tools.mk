@@ -11,7 +11,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # SYNTHESIS
-RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 SYNTH_SDC ?= constraints/func.sdc
 SYNTH_DIR := $(FLOW_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
