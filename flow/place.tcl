@@ -39,10 +39,7 @@ proc unit_of {pin} {
     expr {[get_property $pin is_port] ? "port" : "top"}
 }
 
-# The worst path to each of the 40 worst endpoints, with its units and the
-# number of cells it passes
-utl::report [format "%8s %5s  %-16s %-16s %s" slack depth from_unit to_unit "startpoint -> endpoint"]
-foreach path [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {
+proc report_path {path} {
     set start [get_property $path startpoint]
     set end [get_property $path endpoint]
     set cells_on_path {}
@@ -52,8 +49,25 @@ foreach path [find_timing_paths -path_delay max -group_path_count 40 -endpoint_p
     }
     set depth [expr {[dict size $cells_on_path] - ![get_property $start is_port] - ![get_property $end is_port]}]
     utl::report [format "%8.1f %5d  %-16s %-16s %s -> %s" [get_property $path slack] \
-        $depth [unit_of $start] [unit_of $end] \
-        [get_full_name $start] [get_full_name $end]]
+        $depth [unit_of $start] [unit_of $end] [get_full_name $start] [get_full_name $end]]
+}
+
+# The worst path to each of the 40 worst endpoints, with its units and the
+# number of cells it passes, then the worst path that ends in each unit
+set header [format "%8s %5s  %-16s %-16s %s" slack depth from_unit to_unit "startpoint -> endpoint"]
+utl::report $header
+set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack]
+foreach path [lrange $paths 0 39] {
+    report_path $path
+}
+utl::report "Worst path into each unit"
+utl::report $header
+set seen {}
+foreach path $paths {
+    set unit [unit_of [get_property $path endpoint]]
+    if {[dict exists $seen $unit]} continue
+    dict set seen $unit 1
+    report_path $path
 }
 
 # REGIONS
