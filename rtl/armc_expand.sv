@@ -133,6 +133,44 @@ module armc_expand
   );
 
   // DESCRIPTOR REGISTER
+  // Each base's passes are decoded here once, to the low bits of the vector
+  // and whether it lies within 32 of a limit, so that the lanes only add the
+  // offset.
+  logic [1:0]      only_l1;
+  logic [1:0]      both_lists;
+  logic [1:0][6:0] pass0_x;
+  logic [1:0][6:0] pass0_y;
+  logic [1:0][6:0] pass1_x;
+  logic [1:0][6:0] pass1_y;
+  logic [1:0]      only_l1_q;
+  logic [1:0]      both_lists_q;
+  logic [1:0][6:0] pass0_x_q;
+  logic [1:0][6:0] pass0_y_q;
+  logic [1:0][6:0] pass1_x_q;
+  logic [1:0][6:0] pass1_y_q;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      only_l1[b] = desc_data[b*74 +: 2] == 2'd2;
+      both_lists[b] = desc_data[b*74 +: 2] == 2'd3;
+      pass0_x[b] = near_limit(only_l1[b] ? desc_data[b*74+38 +: 18] : desc_data[b*74+2 +: 18]);
+      pass0_y[b] = near_limit(only_l1[b] ? desc_data[b*74+56 +: 18] : desc_data[b*74+20 +: 18]);
+      pass1_x[b] = near_limit(desc_data[b*74+38 +: 18]);
+      pass1_y[b] = near_limit(desc_data[b*74+56 +: 18]);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (accept) begin
+      only_l1_q <= only_l1;
+      both_lists_q <= both_lists;
+      pass0_x_q <= pass0_x;
+      pass0_y_q <= pass0_y;
+      pass1_x_q <= pass1_x;
+      pass1_y_q <= pass1_y;
+    end
+  end
+
   logic       bi_q;
   logic       above_on_q;
   logic       left_on_q;
@@ -185,19 +223,28 @@ module armc_expand
     armc_expand_issue #(
       .LANE (lane)
     ) u_issue (
-      .clk       (gclk),
-      .rst       (rst),
-      .start     (start[stagger(lane)]),
-      .bases     (desc_q[147:0]),
-      .bi        (bi_q),
-      .slot      (slot_q),
-      .above_on  (above_on_q),
-      .left_on   (left_on_q),
-      .above16   (desc_q[164:162] != 3'd0),
-      .left16    (desc_q[167:165] != 3'd0),
-      .iss_valid (iss_valid[lane]),
-      .iss       (iss[lane])
+      .clk        (gclk),
+      .rst        (rst),
+      .start      (start[stagger(lane)]),
+      .only_l1    (only_l1_q),
+      .both_lists (both_lists_q),
+      .pass0_x    (pass0_x_q),
+      .pass0_y    (pass0_y_q),
+      .pass1_x    (pass1_x_q),
+      .pass1_y    (pass1_y_q),
+      .bi         (bi_q),
+      .slot       (slot_q),
+      .above_on   (above_on_q),
+      .left_on    (left_on_q),
+      .above16    (desc_q[164:162] != 3'd0),
+      .left16     (desc_q[167:165] != 3'd0),
+      .iss_valid  (iss_valid[lane]),
+      .iss        (iss[lane])
     );
   end
+
+  function automatic logic [6:0] near_limit(input logic [17:0] vector);
+    return {vector[17:5] == 13'h0fff, vector[17:5] == 13'h1000, vector[4:0]};
+  endfunction
 
 endmodule

@@ -4,18 +4,23 @@ module armc_expand_issue
 #(
   parameter int LANE = 0
 ) (
-  input  logic         clk,
-  input  logic         rst,
-  input  logic         start,
-  input  logic [147:0] bases,
-  input  logic         bi,
-  input  logic [2:0]   slot,
-  input  logic         above_on,
-  input  logic         left_on,
-  input  logic         above16,
-  input  logic         left16,
-  output logic         iss_valid,
-  output issue_t       iss
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            start,
+  input  logic [1:0]      only_l1,              // per base
+  input  logic [1:0]      both_lists,
+  input  logic [1:0][6:0] pass0_x,              // {top, bottom, low five bits}
+  input  logic [1:0][6:0] pass0_y,
+  input  logic [1:0][6:0] pass1_x,
+  input  logic [1:0][6:0] pass1_y,
+  input  logic            bi,
+  input  logic [2:0]      slot,
+  input  logic            above_on,
+  input  logic            left_on,
+  input  logic            above16,
+  input  logic            left16,
+  output logic            iss_valid,
+  output issue_t          iss
 );
 
   localparam int COUNT = lane_count(LANE);
@@ -29,122 +34,140 @@ module armc_expand_issue
   end
 
   // FRAME COUNT
+  // The table is read one load ahead, so that a load starts from a registered
+  // candidate and its offsets, and the load itself is decided a cycle early.
   logic                  running_q;
-  logic [2:0]            phase_q;
-  logic [INDEX_BITS-1:0] index_q;
+  logic [2:0]            wait_q;                // cycles to the next load
+  logic                  due_q;
+  logic [INDEX_BITS-1:0] index_q;               // next candidate to load
+  logic [INDEX_BITS-1:0] index_after;
   logic                  load;
-  logic [INDEX_BITS-1:0] index_next;
+  logic                  running_next;
+  logic [2:0]            wait_next;
 
-  assign load = start | (running_q & phase_q == (bi ? 3'd7 : 3'd3));
-  assign index_next = start ? '0 : index_q + INDEX_BITS'(1);
+  assign load = start | due_q;
+  assign index_after = (index_q == INDEX_BITS'(COUNT - 1)) ? '0 : index_q + INDEX_BITS'(1);
+
+  always_comb begin
+    running_next = running_q;
+    wait_next = wait_q;
+    if (load) begin
+      running_next = index_after != '0;
+      wait_next = bi ? 3'd6 : 3'd2;
+    end else if (running_q) begin
+      wait_next = wait_q - 3'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       running_q <= 1'b0;
-      phase_q <= 3'd0;
+      wait_q <= 3'd0;
+      due_q <= 1'b0;
       index_q <= '0;
       iss_valid <= 1'b0;
     end else begin
+      running_q <= running_next;
+      wait_q <= wait_next;
+      due_q <= running_next && !load && wait_q == 3'd0;
       iss_valid <= load;
-      if (load) begin
-        running_q <= index_next != INDEX_BITS'(COUNT - 1);
-        phase_q <= 3'd0;
-        index_q <= index_next;
-      end else if (running_q) begin
-        phase_q <= phase_q + 3'd1;
-      end
+      if (load)
+        index_q <= index_after;
     end
   end
 
   // CANDIDATE
-  logic [5:0] cidx;
-
-  always_comb begin
-    cidx = table_cidx[0];
-    for (int k = 1; k < COUNT; k++)
-      if (index_next == INDEX_BITS'(k))
-        cidx = table_cidx[k];
-  end
-
-  logic              base;
-  logic [2:0]        direction;
+  logic [5:0]        cidx_after;
+  logic [5:0]        cidx_load;
+  logic [5:0]        cidx_q;
+  logic signed [6:0] offset_x_q;
+  logic signed [6:0] offset_y_q;
   logic [5:0]        magnitude;
   logic signed [6:0] offset_x;
   logic signed [6:0] offset_y;
 
-  assign base = cidx[5];
-  assign direction = cidx[4:2];
-  assign magnitude = 6'd4 << cidx[1:0];
+  always_comb begin
+    cidx_after = table_cidx[0];
+    for (int k = 1; k < COUNT; k++)
+      if (index_after == INDEX_BITS'(k))
+        cidx_after = table_cidx[k];
+  end
+
+  assign cidx_load = rst ? table_cidx[0] : cidx_after;
+  assign magnitude = 6'd4 << cidx_load[1:0];
 
   always_comb begin
-    case (direction)
+    case (cidx_load[4:2])
       3'd0, 3'd4, 3'd6: offset_x = 7'(magnitude);
       3'd1, 3'd5, 3'd7: offset_x = -7'(magnitude);
       default:          offset_x = 7'd0;
     endcase
-    case (direction)
+    case (cidx_load[4:2])
       3'd2, 3'd4, 3'd7: offset_y = 7'(magnitude);
       3'd3, 3'd5, 3'd6: offset_y = -7'(magnitude);
       default:          offset_y = 7'd0;
     endcase
   end
 
-  // BASE FIELDS
-  logic [73:0]  base_fields;
-  logic         only_l1;
-  logic         both_lists;
-  logic [17:0]  l0_x;
-  logic [17:0]  l0_y;
-  logic [17:0]  l1_x;
-  logic [17:0]  l1_y;
+  // Reset leaves the first candidate in place, and the last load of a CU
+  // brings it back.
+  always_ff @(posedge clk) begin
+    if (rst || load) begin
+      cidx_q <= cidx_load;
+      offset_x_q <= offset_x;
+      offset_y_q <= offset_y;
+    end
+  end
 
-  assign base_fields = base ? bases[147:74] : bases[73:0];
-  assign only_l1 = base_fields[1:0] == 2'd2;
-  assign both_lists = base_fields[1:0] == 2'd3;
-  assign l0_x = base_fields[19:2];
-  assign l0_y = base_fields[37:20];
-  assign l1_x = base_fields[55:38];
-  assign l1_y = base_fields[73:56];
+  // A lane that serves one base only has it fixed.
+  logic base;
+
+  assign base = (lane_serves(LANE, 0) && lane_serves(LANE, 1)) ? cidx_q[5] : lane_serves(LANE, 1);
 
   // PASSES
   // Pass 0 takes the base's only list or L0 with the offset, pass 1 takes L1
-  // with the mirrored offset and is on only for a bi-predicted base.
-  logic [17:0] first_x;
-  logic [17:0] first_y;
-  logic [6:0]  cand0_x;
-  logic [6:0]  cand0_y;
-  logic [6:0]  cand1_x;
-  logic [6:0]  cand1_y;
+  // with the mirrored offset and is on only for a bi-predicted base. Both
+  // bases are stepped and the base is chosen last, which keeps its wide
+  // select off the adders in a lane that serves both.
+  logic [1:0][6:0] base_step0_x;
+  logic [1:0][6:0] base_step0_y;
+  logic [1:0][6:0] base_step1_x;
+  logic [1:0][6:0] base_step1_y;
+  logic [6:0]      step0_x;
+  logic [6:0]      step0_y;
+  logic [6:0]      step1_x;
+  logic [6:0]      step1_y;
 
-  assign first_x = only_l1 ? l1_x : l0_x;
-  assign first_y = only_l1 ? l1_y : l0_y;
-  assign cand0_x = offset_clip(first_x, offset_x);
-  assign cand0_y = offset_clip(first_y, offset_y);
-  assign cand1_x = offset_clip(l1_x, -offset_x);
-  assign cand1_y = offset_clip(l1_y, -offset_y);
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      base_step0_x[b] = offset_step(pass0_x[b], offset_x_q);
+      base_step0_y[b] = offset_step(pass0_y[b], offset_y_q);
+      base_step1_x[b] = offset_step(pass1_x[b], -offset_x_q);
+      base_step1_y[b] = offset_step(pass1_y[b], -offset_y_q);
+    end
+  end
 
-  // The relative offsets lie in -2 .. 2, so three bits of each integer part
-  // give them exactly.
+  assign step0_x = base_step0_x[base];
+  assign step0_y = base_step0_y[base];
+  assign step1_x = base_step1_x[base];
+  assign step1_y = base_step1_y[base];
+
   issue_t iss_next;
 
   always_comb begin
-    iss_next.first = start;
+    iss_next.first = index_q == '0;
     iss_next.bi = bi;
-    iss_next.cidx = cidx;
+    iss_next.cidx = cidx_q;
     iss_next.slot = slot;
     iss_next.base = base;
     iss_next.pass0.on = 1'b1;
-    iss_next.pass0.list = only_l1;
-    iss_next.pass0.dx = cand0_x[6:4] - first_x[6:4];
-    iss_next.pass0.fx = cand0_x[3:0];
-    iss_next.pass0.dy = cand0_y[6:4] - first_y[6:4];
-    iss_next.pass0.fy = cand0_y[3:0];
-    iss_next.pass1.on = both_lists;
+    iss_next.pass0.list = only_l1[base];
+    {iss_next.pass0.dx, iss_next.pass0.fx} = step0_x;
+    {iss_next.pass0.dy, iss_next.pass0.fy} = step0_y;
+    iss_next.pass1.on = both_lists[base];
     iss_next.pass1.list = 1'b1;
-    iss_next.pass1.dx = cand1_x[6:4] - l1_x[6:4];
-    iss_next.pass1.fx = cand1_x[3:0];
-    iss_next.pass1.dy = cand1_y[6:4] - l1_y[6:4];
-    iss_next.pass1.fy = cand1_y[3:0];
+    {iss_next.pass1.dx, iss_next.pass1.fx} = step1_x;
+    {iss_next.pass1.dy, iss_next.pass1.fy} = step1_y;
     iss_next.above_on = above_on;
     iss_next.left_on = left_on;
     iss_next.above16 = above16;
@@ -156,16 +179,21 @@ module armc_expand_issue
       iss <= iss_next;
   end
 
-  // CLIP
-  // Only the fraction and the low three bits of the integer part leave here.
-  function automatic logic [6:0] offset_clip(input logic [17:0] vector, input logic signed [6:0] offset);
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [18:0] sum;
-    /* verilator lint_on UNUSEDSIGNAL */
-    sum = signed'({vector[17], vector}) + 19'(offset);
-    if (sum[18] != sum[17])
-      return sum[18] ? 7'h00 : 7'h7f;
-    return sum[6:0];
+  // OFFSET AND CLIP
+  // The offset is at most 32, so the integer step (-2 .. 2) and the fraction
+  // come from the low four bits, and clipping is only possible within 32 of
+  // a limit. A clipped component stops at the limit: fraction 15 and a step
+  // of 0 or 1 at the top, fraction 0 and a step of 0 or -1 at the bottom.
+  function automatic logic [6:0] offset_step(input logic [6:0] vector, input logic signed [6:0] offset);
+    logic signed [6:0] low;
+    logic signed [6:0] near;
+    low = signed'({3'd0, vector[3:0]}) + offset;
+    near = signed'({2'd0, vector[4:0]}) + offset;
+    if (vector[6] && near >= 7'sd32)
+      return {2'b00, ~vector[4], 4'hf};
+    if (vector[5] && near < 7'sd0)
+      return {{3{vector[4]}}, 4'h0};
+    return low;
   endfunction
 
 endmodule

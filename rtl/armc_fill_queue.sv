@@ -51,48 +51,46 @@ module armc_fill_queue
   end
 
   always_ff @(posedge clk) begin
-    if (rec_valid)
-      beat_q <= rec_data;
+    beat_q <= rec_data;
   end
 
   // WORD ADDRESS
-  // Line buffer word w = pos / 12 lies in macro w mod 3 at address w / 3, so
-  // pos is split by 36 (a multiply by 3641 / 2^17, exact below 16384) and
-  // the remainder by 12.
-  logic [13:0] beat_pos;
-  logic [8:0]  quotient;
-  logic [5:0]  remainder;
-  logic [1:0]  beat_macro;
-  logic [3:0]  beat_offset;
+  // Line buffer word w = pos / 12 lies in macro w mod 3 at address w / 3.
+  // With u = pos / 4 and r = u mod 9, w = u / 3 lies in macro r / 3 at
+  // address u / 9, and its first sample is 4 * (r mod 3) + pos mod 4. The
+  // residue comes from the octal digits of u (8 is -1 mod 9) and the address
+  // from a multiply by 3641 / 2^15, exact for twelve bits, side by side.
+  logic [13:0]       beat_pos;
+  logic [11:0]       quarter;
+  logic signed [5:0] digits;
+  logic [1:0]        line_macro;
+  logic [1:0]        line_quad;                 // offset in fours
+  logic [7:0]        line_word;
 
   assign beat_pos = beat_q[133:120];
-  assign quotient = 9'((26'(beat_pos) * 26'd3641) >> 17);
-  assign remainder = 6'(beat_pos - 14'(quotient) * 14'd36);
+  assign quarter = beat_pos[13:2];
+  assign digits = 6'(quarter[2:0]) + 6'(quarter[8:6]) - 6'(quarter[5:3]) - 6'(quarter[11:9]);
+  assign {line_macro, line_quad} = mod9_split(digits);
+  assign line_word = 8'((24'(quarter) * 24'd3641) >> 15);
 
-  always_comb begin
-    if (beat_q[138]) begin
-      beat_macro = 2'd0;
-      beat_offset = beat_pos[3:0];
-    end else if (remainder >= 6'd24) begin
-      beat_macro = 2'd2;
-      beat_offset = 4'(remainder - 6'd24);
-    end else if (remainder >= 6'd12) begin
-      beat_macro = 2'd1;
-      beat_offset = 4'(remainder - 6'd12);
-    end else begin
-      beat_macro = 2'd0;
-      beat_offset = remainder[3:0];
-    end
-  end
+  // The sample offset ends in pos mod 4 for both memories, so that part of the
+  // shift is done here and only whole fours are left.
+  logic [3:0]   count;
+  logic [149:0] fine_samples;
+  logic [14:0]  fine_span;
+
+  assign count = beat_q[137:134];
+  assign fine_samples = 150'(beat_q[119:0]) << (SAMPLE_BITS * int'(beat_pos[1:0]));
+  assign fine_span = ((15'd1 << count) - 15'd1) << beat_pos[1:0];
 
   logic         split_valid_q;
   logic         split_visible_q;
   logic         split_edge_q;
   logic [1:0]   split_macro_q;
   logic [7:0]   split_addr_q;
-  logic [3:0]   split_offset_q;
-  logic [3:0]   split_count_q;
-  logic [119:0] split_samples_q;
+  logic [1:0]   split_quad_q;
+  logic [14:0]  split_span_q;
+  logic [149:0] split_samples_q;
 
   // A beat still in these stages at an acceptance was taken before it, so it
   // is marked visible to that CU's template.
@@ -109,28 +107,22 @@ module armc_fill_queue
   always_ff @(posedge gclk) begin
     if (beat_valid_q) begin
       split_edge_q <= beat_q[138];
-      split_macro_q <= beat_macro;
-      split_addr_q <= beat_q[138] ? {5'd0, beat_pos[6:4]} : quotient[7:0];
-      split_offset_q <= beat_offset;
-      split_count_q <= beat_q[137:134];
-      split_samples_q <= beat_q[119:0];
+      split_macro_q <= beat_q[138] ? 2'd0 : line_macro;
+      split_addr_q <= beat_q[138] ? {5'd0, beat_pos[6:4]} : line_word;
+      split_quad_q <= beat_q[138] ? beat_pos[3:2] : line_quad;
+      split_span_q <= fine_span;
+      split_samples_q <= fine_samples;
     end
   end
 
   // ALIGNMENT
   logic [159:0] aligned;
-  logic [15:0]  span;
   logic [15:0]  mask;
+  logic         whole;
 
-  always_comb begin
-    aligned = {40'd0, split_samples_q};
-    for (int b = 0; b < 4; b++)
-      if (split_offset_q[b])
-        aligned = aligned << (SAMPLE_BITS << b);
-  end
-
-  assign span = (16'd1 << split_count_q) - 16'd1;
-  assign mask = (span << split_offset_q) & (split_edge_q ? 16'hffff : 16'h0fff);
+  assign aligned = 160'(split_samples_q) << (4 * SAMPLE_BITS * int'(split_quad_q));
+  assign mask = (16'(split_span_q) << (4 * int'(split_quad_q))) & (split_edge_q ? 16'hffff : 16'h0fff);
+  assign whole = !split_edge_q && split_quad_q == 2'd0 && split_span_q[11:0] == 12'hfff;
 
   // QUEUE
   typedef enum logic [2:0] {
@@ -172,9 +164,12 @@ module armc_fill_queue
     end
   end
 
+  logic [3:0] entry_whole;
+
   always_ff @(posedge gclk) begin
     for (int i = 0; i < 4; i++) begin
       if (pop && i < 3) begin
+        entry_whole[i] <= entry_whole[i+1];
         entry_edge[i] <= entry_edge[i+1];
         entry_macro[i] <= entry_macro[i+1];
         entry_addr[i] <= entry_addr[i+1];
@@ -182,6 +177,7 @@ module armc_fill_queue
         entry_data[i] <= entry_data[i+1];
       end
       if (push && 3'(i) == count_q - 3'(pop)) begin
+        entry_whole[i] <= whole;
         entry_edge[i] <= split_edge_q;
         entry_macro[i] <= split_macro_q;
         entry_addr[i] <= split_addr_q;
@@ -208,10 +204,15 @@ module armc_fill_queue
 
   assign head = {1'b0, phase_q == WRITE};
   assign head_present = count_q > {1'b0, head};
-  assign head_whole = !entry_edge[head] && entry_mask[head][11:0] == 12'hfff;
+  assign head_whole = entry_whole[head];
   assign blocked = acc_q | tmpl_second;
 
-  assign old_word = entry_edge[0] ? edge_rdata : {40'd0, above_rdata[entry_macro[0]]};
+  always_comb begin
+    old_word = edge_rdata;
+    for (int m = 0; m < 3; m++)
+      if (!entry_edge[0] && entry_macro[0] == 2'(m))
+        old_word = {40'd0, above_rdata[m]};
+  end
 
   always_comb begin
     for (int p = 0; p < 16; p++)
@@ -289,12 +290,25 @@ module armc_fill_queue
         above_addr[m] <= entry_addr[0];
       edge_addr <= entry_addr[0][2:0];
     end
-    if (issue_new && head_whole)
-      wdata <= entry_data[head];
-    else if (phase_q == MERGE)
+    // Only a whole-word write issued now uses the head's data, but loading it
+    // whenever a new access is chosen keeps the select to the phase alone.
+    if (phase_q == MERGE)
       wdata <= merged;
+    else if (phase_q == IDLE || phase_q == WRITE)
+      wdata <= entry_data[head];
   end
 
   assign busy = beat_valid_q | split_valid_q | count_q != 3'd0;
+
+  // {r / 3, r mod 3} of r = value mod 9, for value in -14 .. 14
+  function automatic logic [3:0] mod9_split(input logic signed [5:0] value);
+    int r;
+    mod9_split = 4'd0;
+    for (int v = -14; v <= 14; v++) begin
+      r = (v + 18) % 9;
+      if (value == 6'(v))
+        mod9_split = {2'(r / 3), 2'(r % 3)};
+    end
+  endfunction
 
 endmodule

@@ -86,8 +86,10 @@ module armc_fill_slots
       wr_valid <= lane_take;
   end
 
+  // The port holds its data while valid, so the beat register follows the
+  // valid alone and the slot compare only qualifies the lanes' valids.
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (win_valid) begin
       wr_addr <= beat_addr;
       wr_slot <= fill_q;
       wr_even <= win_data[WORD_BITS-1:0];
@@ -155,28 +157,34 @@ module armc_fill_slots
         release_q <= (release_q == 3'(SLOTS - 1)) ? 3'd0 : release_q + 3'd1;
       settle_valid_q <= {settle_valid_q[0], take & beat_last};
       settle_slot_q <= {settle_slot_q[0], fill_q};
-      cons_resident <= state_next[cons_next] == RESIDENT;
+      cons_resident <= state_at(state_next, cons_next) == RESIDENT;
       if (drop)
         slot_error <= 1'b1;
     end
   end
 
   // WRITE CREDITS
-  // Each lane queue holds four words. A credit is taken when a beat for the
-  // lane is accepted and comes back with the lane's write of that word.
+  // Each lane queue holds four words. A credit is taken by a beat for the
+  // lane and comes back with the lane's write of that word, so the count is
+  // the beat on its way plus the queue. It is counted from the beat
+  // register, and a beat accepted in this cycle is charged to every lane
+  // when the next ready is decided, which keeps the slot and base decode off
+  // the port's path.
   logic [LANES-1:0][2:0] even_used_q;
   logic [LANES-1:0][2:0] odd_used_q;
   logic [LANES-1:0][2:0] even_used_next;
   logic [LANES-1:0][2:0] odd_used_next;
-  logic [LANES-1:0]      room;
+  logic [LANES-1:0]      room_idle;             // room for a beat if none is taken now
+  logic [LANES-1:0]      room_taken;            // room for a beat after one taken now
   logic [LANES-1:0]      active_q;
   logic [LANES-1:0]      tail_q;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      even_used_next[lane] = even_used_q[lane] + 3'(lane_take[lane]) - 3'(pop_even[lane]);
-      odd_used_next[lane] = odd_used_q[lane] + 3'(lane_take[lane]) - 3'(pop_odd[lane]);
-      room[lane] = even_used_next[lane] != 3'd4 && odd_used_next[lane] != 3'd4;
+      even_used_next[lane] = even_used_q[lane] + 3'(wr_valid[lane]) - 3'(pop_even[lane]);
+      odd_used_next[lane] = odd_used_q[lane] + 3'(wr_valid[lane]) - 3'(pop_odd[lane]);
+      room_idle[lane] = even_used_next[lane] <= 3'd3 && odd_used_next[lane] <= 3'd3;
+      room_taken[lane] = even_used_next[lane] <= 3'd2 && odd_used_next[lane] <= 3'd2;
     end
   end
 
@@ -197,22 +205,30 @@ module armc_fill_slots
     end
   end
 
-  assign lane_wr_active = active_q | tail_q;
+  assign lane_wr_active = wr_valid | active_q | tail_q;
 
   // PORT READY
-  // The slot that the next beat fills is decided here ahead of the port's own
-  // timing: only a last beat taken in this cycle moves it.
+  // A last beat taken now moves the slot to fill on, so the next one must be
+  // free then. Any accepted last beat is taken to do so, to keep the slot
+  // compare off this path.
   logic fill_open;
   logic next_open;
 
-  assign fill_open = state_next[fill_q] == FREE || state_next[fill_q] == FILLING;
-  assign next_open = state_next[fill_inc] == FREE;
+  assign fill_open = state_at(state_next, fill_q) == FREE || state_at(state_next, fill_q) == FILLING;
+  assign next_open = state_at(state_next, fill_inc) == FREE;
 
   always_ff @(posedge clk) begin
     if (rst)
       ready_q <= 1'b0;
     else
-      ready_q <= ((take & beat_last) ? next_open : fill_open) & (&room);
+      ready_q <= ((accept & beat_last) ? next_open : fill_open) & (accept ? &room_taken : &room_idle);
   end
+
+  function automatic slot_state_t state_at(input slot_state_t [SLOTS-1:0] states, input logic [2:0] slot);
+    state_at = FREE;
+    for (int s = 0; s < SLOTS; s++)
+      if (slot == 3'(s))
+        state_at = states[s];
+  endfunction
 
 endmodule

@@ -111,44 +111,65 @@ module armc_fill_template
   // Visible entries are matched against the words read while the queue is
   // still: it neither writes nor drops an entry before the cycle after the
   // match.
-  logic [1:0][1:0] word_macro;
-  logic [1:0][3:0] hit_above_q;
-  logic [1:0][3:0] hit_edge_q;
+  logic [1:0][1:0]           word_macro;
+  logic [1:0][7:0]           word_addr;
+  logic [1:0][WORD_BITS-1:0] word_rdata;
+  logic [1:0][3:0]           hit_above_q;
+  logic [1:0][3:0]           hit_edge_q;
 
   assign word_macro[0] = macro_q;
   assign word_macro[1] = (macro_q == 2'd2) ? 2'd0 : macro_q + 2'd1;
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      word_addr[j] = above_addr[0];
+      word_rdata[j] = above_rdata[0];
+      for (int m = 1; m < 3; m++) begin
+        if (word_macro[j] == 2'(m)) begin
+          word_addr[j] = above_addr[m];
+          word_rdata[j] = above_rdata[m];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (third_q) begin
       for (int e = 0; e < 4; e++) begin
         for (int j = 0; j < 2; j++)
-          hit_above_q[j][e] <= entry_valid[e] && entry_visible[e] && !entry_edge[e] && entry_macro[e] == word_macro[j] && entry_addr[e] == above_addr[word_macro[j]];
+          hit_above_q[j][e] <= entry_valid[e] && entry_visible[e] && !entry_edge[e] && entry_macro[e] == word_macro[j] && entry_addr[e] == word_addr[j];
         hit_edge_q[0][e] <= entry_valid[e] && entry_visible[e] && entry_edge[e] && entry_addr[e][2:0] == edge_first;
         hit_edge_q[1][e] <= entry_valid[e] && entry_visible[e] && entry_edge[e] && entry_addr[e][2:0] == edge_second;
       end
     end
   end
 
+  // The left template is rows 0 to 15 of the first edge word for an even y8,
+  // or rows 8 to 15 of the first and 0 to 7 of the second for an odd one. It
+  // is put together in the first word's register.
   logic [1:0][WORD_BITS-1:0] above_word_q;
-  logic [1:0][159:0]         edge_word_q;
+  logic [159:0]              left_q;
+  logic [159:0]              first_edge;
+  logic [79:0]               second_edge;
+
+  assign first_edge = overlay(left_q, hit_edge_q[0]);
+  assign second_edge = 80'(overlay(edge_rdata, hit_edge_q[1]));
 
   always_ff @(posedge clk) begin
     if (third_q) begin
       for (int j = 0; j < 2; j++)
-        above_word_q[j] <= above_rdata[word_macro[j]];
-      edge_word_q[0] <= edge_rdata;
+        above_word_q[j] <= word_rdata[j];
+      left_q <= edge_rdata;
     end else if (fourth_q) begin
       for (int j = 0; j < 2; j++)
         above_word_q[j] <= WORD_BITS'(overlay({40'd0, above_word_q[j]}, hit_above_q[j]));
-      edge_word_q[0] <= overlay(edge_word_q[0], hit_edge_q[0]);
-      edge_word_q[1] <= overlay(edge_rdata, hit_edge_q[1]);
+      left_q <= odd_q ? {second_edge[79:0], first_edge[159:80]} : first_edge;
     end
   end
 
   // BROADCAST REGISTER
   logic [2*WORD_BITS-1:0] row;
   logic [159:0]           above;
-  logic [159:0]           left;
 
   assign row = above_word_q;
 
@@ -158,22 +179,25 @@ module armc_fill_template
       2'd2:    above = row[8*SAMPLE_BITS +: 160];
       default: above = row[159:0];
     endcase
-    left = odd_q ? {edge_word_q[1][79:0], edge_word_q[0][159:80]} : edge_word_q[0];
   end
 
   always_ff @(posedge clk) begin
     if (fifth_q)
-      tmpl <= {left, above};
+      tmpl <= {left_q, above};
   end
 
-  // Later entries are newer, so they are laid on last.
+  // Later entries are newer, so the last entry that covers a sample gives it.
   function automatic logic [159:0] overlay(input logic [159:0] word, input logic [3:0] hit);
     logic [159:0] result;
-    result = word;
-    for (int e = 0; e < 4; e++)
-      for (int p = 0; p < 16; p++)
-        if (hit[e] && entry_mask[e][p])
+    logic [3:0]   covered;
+    for (int p = 0; p < 16; p++) begin
+      for (int e = 0; e < 4; e++)
+        covered[e] = hit[e] & entry_mask[e][p];
+      result[p*SAMPLE_BITS +: SAMPLE_BITS] = word[p*SAMPLE_BITS +: SAMPLE_BITS];
+      for (int e = 0; e < 4; e++)
+        if (covered[e])
           result[p*SAMPLE_BITS +: SAMPLE_BITS] = entry_data[e][p*SAMPLE_BITS +: SAMPLE_BITS];
+    end
     return result;
   endfunction
 
