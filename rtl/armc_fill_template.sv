@@ -95,15 +95,24 @@ module armc_fill_template
   assign busy = acc_q | second_q | third_q | fourth_q | fifth_q;
 
   // ALIGNMENT CONTROLS
-  logic [1:0] macro_q;
-  logic [1:0] offset_q;
-  logic       odd_q;
+  // The two words' macros and addresses are held for the overlay match, so
+  // that it does not wait for the address arithmetic.
+  logic [1:0]      macro_q;
+  logic [1:0]      offset_q;
+  logic            odd_q;
+  logic [1:0][1:0] word_macro;
+  logic [1:0][7:0] word_addr_q;
+
+  assign word_macro[0] = macro_q;
+  assign word_macro[1] = (macro_q == 2'd2) ? 2'd0 : macro_q + 2'd1;
 
   always_ff @(posedge clk) begin
     if (second_q) begin
       macro_q <= first_macro;
       offset_q <= first_offset;
       odd_q <= position[10];
+      word_addr_q[0] <= {group, first_carry};
+      word_addr_q[1] <= {group, first_carry} + 8'(first_macro == 2'd2);
     end
   end
 
@@ -111,25 +120,16 @@ module armc_fill_template
   // Visible entries are matched against the words read while the queue is
   // still: it neither writes nor drops an entry before the cycle after the
   // match.
-  logic [1:0][1:0]           word_macro;
-  logic [1:0][7:0]           word_addr;
   logic [1:0][WORD_BITS-1:0] word_rdata;
   logic [1:0][3:0]           hit_above_q;
   logic [1:0][3:0]           hit_edge_q;
 
-  assign word_macro[0] = macro_q;
-  assign word_macro[1] = (macro_q == 2'd2) ? 2'd0 : macro_q + 2'd1;
-
   always_comb begin
     for (int j = 0; j < 2; j++) begin
-      word_addr[j] = above_addr[0];
       word_rdata[j] = above_rdata[0];
-      for (int m = 1; m < 3; m++) begin
-        if (word_macro[j] == 2'(m)) begin
-          word_addr[j] = above_addr[m];
+      for (int m = 1; m < 3; m++)
+        if (word_macro[j] == 2'(m))
           word_rdata[j] = above_rdata[m];
-        end
-      end
     end
   end
 
@@ -137,7 +137,7 @@ module armc_fill_template
     if (third_q) begin
       for (int e = 0; e < 4; e++) begin
         for (int j = 0; j < 2; j++)
-          hit_above_q[j][e] <= entry_valid[e] && entry_visible[e] && !entry_edge[e] && entry_macro[e] == word_macro[j] && entry_addr[e] == word_addr[j];
+          hit_above_q[j][e] <= entry_valid[e] && entry_visible[e] && !entry_edge[e] && entry_macro[e] == word_macro[j] && entry_addr[e] == word_addr_q[j];
         hit_edge_q[0][e] <= entry_valid[e] && entry_visible[e] && entry_edge[e] && entry_addr[e][2:0] == edge_first;
         hit_edge_q[1][e] <= entry_valid[e] && entry_visible[e] && entry_edge[e] && entry_addr[e][2:0] == edge_second;
       end
@@ -152,8 +152,8 @@ module armc_fill_template
   logic [159:0]              first_edge;
   logic [79:0]               second_edge;
 
-  assign first_edge = overlay(left_q, hit_edge_q[0]);
-  assign second_edge = 80'(overlay(edge_rdata, hit_edge_q[1]));
+  assign first_edge = overlay(left_q, hit_edge_q[0], entry_mask, entry_data);
+  assign second_edge = 80'(overlay(edge_rdata, hit_edge_q[1], entry_mask, entry_data));
 
   always_ff @(posedge clk) begin
     if (third_q) begin
@@ -162,7 +162,7 @@ module armc_fill_template
       left_q <= edge_rdata;
     end else if (fourth_q) begin
       for (int j = 0; j < 2; j++)
-        above_word_q[j] <= WORD_BITS'(overlay({40'd0, above_word_q[j]}, hit_above_q[j]));
+        above_word_q[j] <= WORD_BITS'(overlay({40'd0, above_word_q[j]}, hit_above_q[j], entry_mask, entry_data));
       left_q <= odd_q ? {second_edge[79:0], first_edge[159:80]} : first_edge;
     end
   end
@@ -187,16 +187,21 @@ module armc_fill_template
   end
 
   // Later entries are newer, so the last entry that covers a sample gives it.
-  function automatic logic [159:0] overlay(input logic [159:0] word, input logic [3:0] hit);
+  function automatic logic [159:0] overlay(
+    input logic [159:0]      word,
+    input logic [3:0]        hit,
+    input logic [3:0][15:0]  mask,
+    input logic [3:0][159:0] data
+  );
     logic [159:0] result;
     logic [3:0]   covered;
     for (int p = 0; p < 16; p++) begin
       for (int e = 0; e < 4; e++)
-        covered[e] = hit[e] & entry_mask[e][p];
+        covered[e] = hit[e] & mask[e][p];
       result[p*SAMPLE_BITS +: SAMPLE_BITS] = word[p*SAMPLE_BITS +: SAMPLE_BITS];
       for (int e = 0; e < 4; e++)
         if (covered[e])
-          result[p*SAMPLE_BITS +: SAMPLE_BITS] = entry_data[e][p*SAMPLE_BITS +: SAMPLE_BITS];
+          result[p*SAMPLE_BITS +: SAMPLE_BITS] = data[e][p*SAMPLE_BITS +: SAMPLE_BITS];
     end
     return result;
   endfunction
