@@ -60,9 +60,9 @@ module armc_expand
   // spacing is the longer one.
   always_comb begin
     if (desc_valid && wait_bi == last_bi_q)
-      spacing_ok = last_bi_q ? elapsed_q >= ELAPSED_BITS'(SAME_B - 1) : elapsed_q >= ELAPSED_BITS'(SAME_U - 1);
+      spacing_ok = elapsed_q >= (last_bi_q ? ELAPSED_BITS'(SAME_B - 1) : ELAPSED_BITS'(SAME_U - 1));
     else
-      spacing_ok = last_bi_q ? elapsed_q >= ELAPSED_BITS'(CHANGE_B - 1) : elapsed_q >= ELAPSED_BITS'(CHANGE_U - 1);
+      spacing_ok = elapsed_q >= (last_bi_q ? ELAPSED_BITS'(CHANGE_B - 1) : ELAPSED_BITS'(CHANGE_U - 1));
   end
 
   assign pending_next = pending_q + 2'(accept) - 2'(sel_valid);

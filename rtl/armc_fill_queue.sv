@@ -216,7 +216,8 @@ module armc_fill_queue
 
   always_comb begin
     for (int p = 0; p < 16; p++)
-      merged[p*SAMPLE_BITS +: SAMPLE_BITS] = entry_mask[0][p] ? entry_data[0][p*SAMPLE_BITS +: SAMPLE_BITS] : old_word[p*SAMPLE_BITS +: SAMPLE_BITS];
+      merged[p*SAMPLE_BITS +: SAMPLE_BITS] = entry_mask[0][p] ? entry_data[0][p*SAMPLE_BITS +: SAMPLE_BITS]
+                                                               : old_word[p*SAMPLE_BITS +: SAMPLE_BITS];
   end
 
   always_comb begin
@@ -290,8 +291,8 @@ module armc_fill_queue
         above_addr[m] <= entry_addr[0];
       edge_addr <= entry_addr[0][2:0];
     end
-    // Only a whole-word write issued now uses the head's data, but loading it
-    // whenever a new access is chosen keeps the select to the phase alone.
+    // The head's data is loaded in every idle or write cycle, though only a
+    // whole-word write issued then uses it, so the select follows the phase alone.
     if (phase_q == MERGE)
       wdata <= merged;
     else if (phase_q == IDLE || phase_q == WRITE)

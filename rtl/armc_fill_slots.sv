@@ -77,7 +77,8 @@ module armc_fill_slots
   logic [7:0] beat_addr;
 
   assign slot_offset = 8'(fill_q) * 8'd48;
-  assign beat_addr = slot_offset + 8'(beat_base) * 8'd24 + 8'(beat_list) * 8'd12 + 8'(beat_region) * 8'd6 + 8'(beat_pair) * 8'd2 + 8'(beat_word);
+  assign beat_addr = slot_offset + 8'(beat_base) * 8'd24 + 8'(beat_list) * 8'd12 + 8'(beat_region) * 8'd6
+                   + 8'(beat_pair) * 8'd2 + 8'(beat_word);
 
   always_ff @(posedge clk) begin
     if (rst)

@@ -2,30 +2,30 @@
 module armc_fill_template
   import armc_pkg::*;
 (
-  input  logic                     clk,
-  input  logic                     rst,
-  input  logic                     acc_q,
-  input  logic [13:0]              position,  // y8 and x8 of the descriptor
-  output logic                     tmpl_second,
-  output logic                     busy,
+  input  logic                      clk,
+  input  logic                      rst,
+  input  logic                      acc_q,
+  input  logic [13:0]               position,    // y8 and x8 of the descriptor
+  output logic                      tmpl_second,
+  output logic                      busy,
 
-  output logic [2:0][7:0]          above_addr,
-  output logic [2:0]               above_read,
-  output logic [2:0]               edge_first,
-  output logic [2:0]               edge_second,
+  output logic [2:0][7:0]           above_addr,
+  output logic [2:0]                above_read,
+  output logic [2:0]                edge_first,
+  output logic [2:0]                edge_second,
 
-  input  logic [3:0]               entry_valid,
-  input  logic [3:0]               entry_visible,
-  input  logic [3:0]               entry_edge,
-  input  logic [3:0][1:0]          entry_macro,
-  input  logic [3:0][7:0]          entry_addr,
-  input  logic [3:0][15:0]         entry_mask,
-  input  logic [3:0][159:0]        entry_data,
+  input  logic [3:0]                entry_valid,
+  input  logic [3:0]                entry_visible,
+  input  logic [3:0]                entry_edge,
+  input  logic [3:0][1:0]           entry_macro,
+  input  logic [3:0][7:0]           entry_addr,
+  input  logic [3:0][15:0]          entry_mask,
+  input  logic [3:0][159:0]         entry_data,
 
   input  logic [2:0][WORD_BITS-1:0] above_rdata,
-  input  logic [159:0]             edge_rdata,
+  input  logic [159:0]              edge_rdata,
 
-  output logic [TMPL_BITS-1:0]     tmpl
+  output logic [TMPL_BITS-1:0]      tmpl
 );
 
   // ADDRESSES
@@ -137,9 +137,12 @@ module armc_fill_template
     if (third_q) begin
       for (int e = 0; e < 4; e++) begin
         for (int j = 0; j < 2; j++)
-          hit_above_q[j][e] <= entry_valid[e] && entry_visible[e] && !entry_edge[e] && entry_macro[e] == word_macro[j] && entry_addr[e] == word_addr_q[j];
-        hit_edge_q[0][e] <= entry_valid[e] && entry_visible[e] && entry_edge[e] && entry_addr[e][2:0] == edge_first;
-        hit_edge_q[1][e] <= entry_valid[e] && entry_visible[e] && entry_edge[e] && entry_addr[e][2:0] == edge_second;
+          hit_above_q[j][e] <= entry_valid[e] && entry_visible[e] && !entry_edge[e]
+                               && entry_macro[e] == word_macro[j] && entry_addr[e] == word_addr_q[j];
+        hit_edge_q[0][e] <= entry_valid[e] && entry_visible[e] && entry_edge[e]
+                            && entry_addr[e][2:0] == edge_first;
+        hit_edge_q[1][e] <= entry_valid[e] && entry_visible[e] && entry_edge[e]
+                            && entry_addr[e][2:0] == edge_second;
       end
     end
   end
@@ -162,7 +165,8 @@ module armc_fill_template
       left_q <= edge_rdata;
     end else if (fourth_q) begin
       for (int j = 0; j < 2; j++)
-        above_word_q[j] <= WORD_BITS'(overlay({40'd0, above_word_q[j]}, hit_above_q[j], entry_mask, entry_data));
+        above_word_q[j] <= WORD_BITS'(overlay({40'd0, above_word_q[j]}, hit_above_q[j],
+                                              entry_mask, entry_data));
       left_q <= odd_q ? {second_edge[79:0], first_edge[159:80]} : first_edge;
     end
   end
