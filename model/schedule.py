@@ -30,7 +30,7 @@ TEMPLATE_LOAD = 5               # broadcast register loaded at the end of a + 5
 RELEASE_MARGIN = 5
 
 # The fill pipeline and the resident report are left to the design. These are the
-# values assumed here; a sweep in the report shows they do not set the rate.
+# values assumed here; a sweep in the report shows where the fill pipeline sets the rate.
 FILL_DELAY = 2                  # beat accepted to its words writable in a lane queue
 RESIDENT_DELAY = 2              # last word written to resident as seen by acceptance
 
@@ -52,7 +52,6 @@ def spec_sequence(pairs=SPEC_PAIRS):
 class LaneTable:
     def __init__(self, lanes, pairs=SPEC_PAIRS, stagger=None):
         self.lanes = lanes
-        self.pairs = pairs
         self.order = spec_sequence(pairs)
         self.n0 = -(-CANDIDATES // lanes)
         extra = CANDIDATES % lanes
@@ -232,7 +231,6 @@ class Stream:
         queues = [[collections.deque(), collections.deque()] for _ in range(lanes)]
         tags = [{} for _ in range(lanes)]
         slot_state = ["free"] * SLOTS
-        slot_cu = [None] * SLOTS
         outstanding = [0] * SLOTS
         resident_from = [None] * SLOTS
         release_at = {}
@@ -241,7 +239,6 @@ class Stream:
         lane_runs = collections.defaultdict(list)
         self.accepts = []
         self.results = []
-        self.reads_per_cu = []
         self.busy = [[[] for _ in range(2)] for _ in range(lanes)]
         self.max_queue = 0
         credits = RESULT_CREDITS
@@ -253,9 +250,8 @@ class Stream:
         last_class = None
         desc_ready = False
         win_ready = False
-        limit = 400 + sum(300 * frame(cu.class_b) for cu in self.cus)
+        limit = 400 + sum(300 * frame(cu.class_b) for cu in self.cus) + sum(self.delays)
         t = 0
-        limit += sum(self.delays)
         while next_cu < len(self.cus) or len(self.results) < len(self.cus):
             if t > limit:
                 self.error(f"stream stalled at cycle {t} with {next_cu} CUs accepted")
@@ -271,24 +267,18 @@ class Stream:
                 if slot != consume_slot or slot_state[slot] != "resident":
                     self.error(f"CU {next_cu} accepted without a resident window")
                 slot_state[slot] = "used"
-                slot_cu[slot] = next_cu
                 consume_slot = (consume_slot + 1) % SLOTS
                 credits -= 1
                 release_at.setdefault(t + table.release(cu.class_b), []).append(slot)
-                counts = []
                 for lane in range(lanes):
                     run = lane_cu(table, lane, cu, slot, t, tags[lane])
                     lane_runs[lane].append((next_cu, t, run))
-                    per_macro = [0, 0]
                     for cycle, macro, read_slot, _, _ in run.reads:
                         if cycle in reads[lane][macro]:
                             self.error(f"lane {lane} macro {macro} read twice in cycle {cycle}")
                         reads[lane][macro][cycle] = read_slot
-                        per_macro[macro] += 1
-                    counts.append(per_macro)
                     for cycle, c in run.costs:
                         insertions[cycle + TRANSPORT].append((lane, next_cu, c))
-                self.reads_per_cu.append(counts)
                 self.accepts.append(t)
                 last_accept = t
                 last_class = cu.class_b
@@ -302,7 +292,6 @@ class Stream:
                 if slot != fill_slot or slot_state[slot] not in ("free", "filling"):
                     self.error(f"beat of CU {n} accepted into slot {slot} in state {slot_state[slot]}")
                 slot_state[slot] = "filling"
-                slot_cu[slot] = n
                 for lane in targets:
                     for macro in (0, 1):
                         queues[lane][macro].append((t + self.fill_delay, slot))
@@ -370,7 +359,6 @@ class Stream:
             win_ready = room and slot_state[fill_slot] in ("free", "filling")
             t += 1
 
-        self.cycles = t
         self.check_registers(lane_runs)
         self.check_templates(lane_runs)
         return self
@@ -449,13 +437,6 @@ class Stream:
 
     def latencies(self):
         return [r - a for a, r in zip(self.accepts, sorted(self.results))]
-
-    def occupancy(self, n):
-        rows = []
-        for lane in range(self.table.lanes):
-            words = window_words(self.table, lane, self.cus[n])
-            rows.append([self.reads_per_cu[n][lane][macro] + words for macro in (0, 1)])
-        return rows
 
     def busy_per_interval(self, start):
         worst = [[0, 0] for _ in range(self.table.lanes)]
