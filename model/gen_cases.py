@@ -270,6 +270,8 @@ def classes_set(seed):
         av_a, av_l = AVAILABILITY[(n // 2) % len(AVAILABILITY)]
         current = Picture(chooser.randrange(1 << 20))
         pictures = None
+
+        # ties: flat pictures, or pictures constant down each column
         if n % 6 == 5:
             current = Picture(0, "flat", level=chooser.randrange(1024))
             pictures = {(b, lst): Picture(0, "flat", level=chooser.randrange(1024))
@@ -281,6 +283,8 @@ def classes_set(seed):
         bases = tuple(make_base(chooser, direction, motion, clip_share=0.1)
                       for direction in directions)
         x8, y8 = random_position(chooser, wcode, hcode)
+
+        # 8x8 at the bottom of the CTU row
         if n == 7:
             wcode, hcode, y8 = 0, 0, 15
         cu = model.Cu(bases, x8=x8, y8=y8, wcode=wcode, hcode=hcode, av_a=av_a, av_l=av_l,
@@ -524,10 +528,11 @@ def verify_folder(folder):
     return count
 
 
+# COMMAND LINE
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--output", default=CASES)
+    parser.add_argument("--seed", type=int, default=1, help="seed of every set")
+    parser.add_argument("--output", default=CASES, help="folder of the sets, tests/cases by default")
     parser.add_argument("--check", action="store_true", help="only check the written folders")
     arguments = parser.parse_args()
     names = ("uni16", "classes", "rows", "config", "random")

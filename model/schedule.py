@@ -764,11 +764,12 @@ as resident %d cycles after its last word is written; a sweep below shows how fa
 rate holds."""
 
 
+# COMMAND LINE
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--output", default=None)
-    parser.add_argument("--seed", type=int, default=5)
-    parser.add_argument("--length", type=int, default=12)
+    parser.add_argument("--output", default=None, help="report file, model/schedule_report.txt when committed")
+    parser.add_argument("--seed", type=int, default=5, help="seed of the random fraction sets")
+    parser.add_argument("--length", type=int, default=12, help="CUs in each sustained stream")
     arguments = parser.parse_args()
     started = time.time()
     report = Report()
