@@ -80,28 +80,28 @@ package armc_pkg;
   function automatic logic [5:0] seq_cand(input int q);
     int base;
     int pair;
-    int within;
+    int place;
     int first_dir;
     int second_dir;
     int dir;
-    int dist;
+    int distance;
     base = q / 32;
     pair = (q % 32) / 8;
-    within = q % 8;
+    place = q % 8;
     if (base == 0) begin
       first_dir = (pair == 0) ? 5 : (pair == 1) ? 7 : (pair == 2) ? 3 : 1;
     end else begin
       first_dir = (pair == 0) ? 1 : (pair == 1) ? 3 : (pair == 2) ? 5 : 7;
     end
     second_dir = first_dir - 1;
-    if (within < 4) begin
+    if (place < 4) begin
       dir = first_dir;
-      dist = 3 - within;
+      distance = 3 - place;
     end else begin
       dir = second_dir;
-      dist = within - 4;
+      distance = place - 4;
     end
-    return 6'(base * 32 + dir * 4 + dist);
+    return 6'(base * 32 + dir * 4 + distance);
   endfunction
 
   // Candidate index of the k-th candidate of a lane.
