@@ -54,6 +54,22 @@ on the same vertical interpolation stage at -41.1, -38.4 and -41.0 ps.
 - Lanes: stage 2 (vertical interpolation and rounding) is the lane's long stage,
   about 40 ps over. No other lane stage is among the 40 worst endpoints.
 
+Early sign-off
+--------------
+
+The early sign-off ran on this placed DEF in both modes and passed its
+constraint and tap checks. The project has no design description yet, so the
+run used a scratch one that names the RTL, the two clocks and ``rst_n``.
+
+::
+
+   PASS  placement    2 of 2 items passed, 18 s
+   PASS  exceptions   3 of 3 items passed, 261 s
+   PASS  constrained  19 of 19 items passed, 262 s
+           note: timed by set_max_delay alone, with no port budget: ring_rst_n, rst_n
+   PASS  sdc          21 of 21 items passed, 262 s
+   SIGNOFF PARTIAL fassaite_armc (not signed off): 5 passed
+
 Not checked
 -----------
 
