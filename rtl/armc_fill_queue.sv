@@ -58,20 +58,18 @@ module armc_fill_queue
   // Line buffer word w = pos / 12 lies in macro w mod 3 at address w / 3.
   // With u = pos / 4 and r = u mod 9, w = u / 3 lies in macro r / 3 at
   // address u / 9, and its first sample is 4 * (r mod 3) + pos mod 4. The
-  // residue comes from the octal digits of u (8 is -1 mod 9) and the address
-  // from a multiply by 3641 / 2^15, exact for twelve bits, side by side.
+  // residue comes from the octal digits of u (8 is -1 mod 9), and the address
+  // from a multiply by 3641 / 2^15 (exact for twelve bits) in the next stage.
   logic [13:0]       beat_pos;
   logic [11:0]       quarter;
   logic signed [5:0] digits;
   logic [1:0]        line_macro;
   logic [1:0]        line_quad;                 // offset in fours
-  logic [7:0]        line_word;
 
   assign beat_pos = beat_q[133:120];
   assign quarter = beat_pos[13:2];
   assign digits = 6'(quarter[2:0]) + 6'(quarter[8:6]) - 6'(quarter[5:3]) - 6'(quarter[11:9]);
   assign {line_macro, line_quad} = mod9_split(digits);
-  assign line_word = 8'((24'(quarter) * 24'd3641) >> 15);
 
   // The sample offset ends in pos mod 4 for both memories, so that part of the
   // shift is done here and only whole fours are left.
@@ -87,7 +85,7 @@ module armc_fill_queue
   logic         split_visible_q;
   logic         split_edge_q;
   logic [1:0]   split_macro_q;
-  logic [7:0]   split_addr_q;
+  logic [11:0]  split_quarter_q;
   logic [1:0]   split_quad_q;
   logic [14:0]  split_span_q;
   logic [149:0] split_samples_q;
@@ -108,7 +106,7 @@ module armc_fill_queue
     if (beat_valid_q) begin
       split_edge_q <= beat_q[138];
       split_macro_q <= beat_q[138] ? 2'd0 : line_macro;
-      split_addr_q <= beat_q[138] ? {5'd0, beat_pos[6:4]} : line_word;
+      split_quarter_q <= quarter;
       split_quad_q <= beat_q[138] ? beat_pos[3:2] : line_quad;
       split_span_q <= fine_span;
       split_samples_q <= fine_samples;
@@ -116,10 +114,12 @@ module armc_fill_queue
   end
 
   // ALIGNMENT
+  logic [7:0]   word_addr;
   logic [159:0] aligned;
   logic [15:0]  mask;
   logic         whole;
 
+  assign word_addr = split_edge_q ? {5'd0, split_quarter_q[4:2]} : 8'((24'(split_quarter_q) * 24'd3641) >> 15);
   assign aligned = 160'(split_samples_q) << (4 * SAMPLE_BITS * int'(split_quad_q));
   assign mask = (16'(split_span_q) << (4 * int'(split_quad_q))) & (split_edge_q ? 16'hffff : 16'h0fff);
   assign whole = !split_edge_q && split_quad_q == 2'd0 && split_span_q[11:0] == 12'hfff;
@@ -135,12 +135,15 @@ module armc_fill_queue
 
   phase_t      phase_q;
   phase_t      phase_next;
+  logic        writing_q;                       // phase_q is WRITE
+  logic        merging_q;                       // phase_q is MERGE
+  logic        choosing_q;                      // phase_q is IDLE or WRITE
   logic [2:0]  count_q;
   logic        push;
   logic        pop;
   logic        full;
 
-  assign pop = phase_q == WRITE;
+  assign pop = writing_q;
   assign full = count_q == 3'd4 && !pop;
   assign push = split_valid_q & ~full;
 
@@ -180,7 +183,7 @@ module armc_fill_queue
         entry_whole[i] <= whole;
         entry_edge[i] <= split_edge_q;
         entry_macro[i] <= split_macro_q;
-        entry_addr[i] <= split_addr_q;
+        entry_addr[i] <= word_addr;
         entry_mask[i] <= mask;
         entry_data[i] <= aligned;
       end
@@ -194,7 +197,8 @@ module armc_fill_queue
   // ACCESS SEQUENCE
   // The entry leaves the queue only in its write cycle, so that a template
   // read never misses a beat that is neither written nor queued. The next
-  // entry is chosen in that same cycle.
+  // entry is chosen in that same cycle. The phases that steer the wide
+  // selects are also kept decoded in registers of their own.
   logic [1:0]   head;
   logic         head_present;
   logic         head_whole;
@@ -202,7 +206,7 @@ module armc_fill_queue
   logic [159:0] old_word;
   logic [159:0] merged;
 
-  assign head = {1'b0, phase_q == WRITE};
+  assign head = {1'b0, writing_q};
   assign head_present = count_q > {1'b0, head};
   assign head_whole = entry_whole[head];
   assign blocked = acc_q | tmpl_second;
@@ -238,17 +242,23 @@ module armc_fill_queue
   logic issue_new;
   logic issue_merged;
 
-  assign issue_new = (phase_q == IDLE || phase_q == WRITE) && head_present && !blocked;
+  assign issue_new = choosing_q && head_present && !blocked;
   assign issue_merged = (phase_q == MERGE || phase_q == HOLD) && !blocked;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       phase_q <= IDLE;
+      writing_q <= 1'b0;
+      merging_q <= 1'b0;
+      choosing_q <= 1'b1;
       above_ce <= 3'b000;
       edge_ce <= 1'b0;
       mem_we <= 1'b0;
     end else begin
       phase_q <= phase_next;
+      writing_q <= phase_next == WRITE;
+      merging_q <= phase_next == MERGE;
+      choosing_q <= phase_next == IDLE || phase_next == WRITE;
       if (acc_q) begin
         above_ce <= tmpl_above_read;
         edge_ce <= 1'b1;
@@ -293,9 +303,9 @@ module armc_fill_queue
     end
     // The head's data is loaded in every idle or write cycle, though only a
     // whole-word write issued then uses it, so the select follows the phase alone.
-    if (phase_q == MERGE)
+    if (merging_q)
       wdata <= merged;
-    else if (phase_q == IDLE || phase_q == WRITE)
+    else if (choosing_q)
       wdata <= entry_data[head];
   end
 
