@@ -51,8 +51,12 @@ module armc_expand
   logic                     active_q;
   logic [2:0]               next_slot_q;
 
+  // Inside, a descriptor counts as taken on the ready register alone. The
+  // port is closed while the reset is asserted, and every control register
+  // is held in reset then, so only data registers see the difference, and
+  // the reset stays off the wide enables.
   assign desc_ready = ready_q & ~rst;
-  assign accept = desc_valid & desc_ready;
+  assign accept = desc_valid & ready_q;
 
   assign wait_bi = desc_data[1:0] == 2'd3 || desc_data[75:74] == 2'd3;
 

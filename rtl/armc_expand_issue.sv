@@ -78,13 +78,9 @@ module armc_expand_issue
 
   // CANDIDATE
   logic [5:0]        cidx_after;
-  logic [5:0]        cidx_load;
   logic [5:0]        cidx_q;
   logic signed [6:0] offset_x_q;
   logic signed [6:0] offset_y_q;
-  logic [5:0]        magnitude;
-  logic signed [6:0] offset_x;
-  logic signed [6:0] offset_y;
 
   always_comb begin
     cidx_after = table_cidx[0];
@@ -93,29 +89,17 @@ module armc_expand_issue
         cidx_after = table_cidx[k];
   end
 
-  assign cidx_load = rst ? table_cidx[0] : cidx_after;
-  assign magnitude = 6'd4 << cidx_load[1:0];
-
-  always_comb begin
-    case (cidx_load[4:2])
-      3'd0, 3'd4, 3'd6: offset_x = 7'(magnitude);
-      3'd1, 3'd5, 3'd7: offset_x = -7'(magnitude);
-      default:          offset_x = 7'd0;
-    endcase
-    case (cidx_load[4:2])
-      3'd2, 3'd4, 3'd7: offset_y = 7'(magnitude);
-      3'd3, 3'd5, 3'd6: offset_y = -7'(magnitude);
-      default:          offset_y = 7'd0;
-    endcase
-  end
-
   // Reset leaves the first candidate in place, and the last load of a CU
   // brings it back.
   always_ff @(posedge clk) begin
-    if (rst || load) begin
-      cidx_q <= cidx_load;
-      offset_x_q <= offset_x;
-      offset_y_q <= offset_y;
+    if (rst) begin
+      cidx_q <= table_cidx[0];
+      offset_x_q <= offset_of(table_cidx[0][4:0], 1'b0);
+      offset_y_q <= offset_of(table_cidx[0][4:0], 1'b1);
+    end else if (load) begin
+      cidx_q <= cidx_after;
+      offset_x_q <= offset_of(cidx_after[4:0], 1'b0);
+      offset_y_q <= offset_of(cidx_after[4:0], 1'b1);
     end
   end
 
@@ -178,6 +162,26 @@ module armc_expand_issue
     if (load)
       iss <= iss_next;
   end
+
+  // OFFSET TABLE
+  function automatic logic signed [6:0] offset_of(input logic [4:0] offset_index, input logic vertical);
+    logic [6:0] magnitude;
+    magnitude = 7'd4 << offset_index[1:0];
+    offset_of = 7'd0;
+    if (!vertical) begin
+      case (offset_index[4:2])
+        3'd0, 3'd4, 3'd6: offset_of = magnitude;
+        3'd1, 3'd5, 3'd7: offset_of = -magnitude;
+        default:          offset_of = 7'd0;
+      endcase
+    end else begin
+      case (offset_index[4:2])
+        3'd2, 3'd4, 3'd7: offset_of = magnitude;
+        3'd3, 3'd5, 3'd6: offset_of = -magnitude;
+        default:          offset_of = 7'd0;
+      endcase
+    end
+  endfunction
 
   // OFFSET AND CLIP
   // The offset is at most 32, so the integer step (-2 .. 2) and the fraction

@@ -58,8 +58,9 @@ module armc_fill_queue
   // Line buffer word w = pos / 12 lies in macro w mod 3 at address w / 3.
   // With u = pos / 4 and r = u mod 9, w = u / 3 lies in macro r / 3 at
   // address u / 9, and its first sample is 4 * (r mod 3) + pos mod 4. The
-  // residue comes from the octal digits of u (8 is -1 mod 9), and the address
-  // from a multiply by 3641 / 2^15 (exact for twelve bits) in the next stage.
+  // residue comes from the octal digits of u (8 is -1 mod 9). In the next
+  // stage the address is (u - r) / 9, a multiple of 9, taken modulo 256 as
+  // (u - r) * 57 because 57 is the inverse of 9 there.
   logic [13:0]       beat_pos;
   logic [11:0]       quarter;
   logic signed [5:0] digits;
@@ -85,7 +86,7 @@ module armc_fill_queue
   logic         split_visible_q;
   logic         split_edge_q;
   logic [1:0]   split_macro_q;
-  logic [11:0]  split_quarter_q;
+  logic [7:0]   split_quarter_q;
   logic [1:0]   split_quad_q;
   logic [14:0]  split_span_q;
   logic [149:0] split_samples_q;
@@ -106,7 +107,7 @@ module armc_fill_queue
     if (beat_valid_q) begin
       split_edge_q <= beat_q[138];
       split_macro_q <= beat_q[138] ? 2'd0 : line_macro;
-      split_quarter_q <= quarter;
+      split_quarter_q <= quarter[7:0];
       split_quad_q <= beat_q[138] ? beat_pos[3:2] : line_quad;
       split_span_q <= fine_span;
       split_samples_q <= fine_samples;
@@ -119,7 +120,8 @@ module armc_fill_queue
   logic [15:0]  mask;
   logic         whole;
 
-  assign word_addr = split_edge_q ? {5'd0, split_quarter_q[4:2]} : 8'((24'(split_quarter_q) * 24'd3641) >> 15);
+  assign word_addr = split_edge_q ? {5'd0, split_quarter_q[4:2]}
+                                  : (split_quarter_q - 8'(split_macro_q) * 8'd3 - 8'(split_quad_q)) * 8'd57;
   assign aligned = 160'(split_samples_q) << (4 * SAMPLE_BITS * int'(split_quad_q));
   assign mask = (16'(split_span_q) << (4 * int'(split_quad_q))) & (split_edge_q ? 16'hffff : 16'h0fff);
   assign whole = !split_edge_q && split_quad_q == 2'd0 && split_span_q[11:0] == 12'hfff;

@@ -60,8 +60,12 @@ module armc_fill_slots
   logic [2:0] fill_q;
   logic [2:0] fill_inc;
 
+  // Inside, a beat counts as taken on the ready register alone. The port is
+  // closed while the reset is asserted, and every control register is held
+  // in reset then, so only data registers see the difference, and the reset
+  // stays off the wide enables.
   assign win_ready = ready_q & ~rst;
-  assign accept = win_valid & win_ready;
+  assign accept = win_valid & ready_q;
   assign take = accept & beat_slot == fill_q;
   assign drop = accept & beat_slot != fill_q;
   assign fill_inc = (fill_q == 3'(SLOTS - 1)) ? 3'd0 : fill_q + 3'd1;

@@ -96,7 +96,7 @@ module armc_window_fill
     .clk              (clk),
     .gclk             (gclk),
     .rst              (rst),
-    .rec_valid        (rec_valid & ~rst),
+    .rec_valid        (rec_valid),
     .rec_data         (rec_data[138:0]),
     .rec_overflow     (rec_overflow),
     .busy             (queue_busy),
