@@ -1,0 +1,153 @@
+fassaite-armc design review
+===========================
+
+The plan was reviewed twice by engineers who had no part in it and worked from the
+requirements and the plan alone. Each row gives the failing case they showed, its
+severity, the fix now in the specification (or why there is none), and the test or run
+that covers it. A row stays open until that test or run exists and passes; the README
+lists the rows still open.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two uni 16x16 CUs with ``desc_valid`` held high: the second is accepted at once
+       but can only issue 52 cycles later, so its latency is about 118 and differs
+       within the class.
+     - serious
+     - ``desc_ready`` requires the oldest slot resident, a free result credit and the
+       sequencer able to start the CU at its fixed offset; no descriptor waits inside.
+     - bench ``test=workload`` (goals ``uni16_latency_excess`` and
+       ``uni16_latency_spread``), ``test=classes``
+   * - R2
+     - The shared lane needs 32 reads and 24 writes in a 52-cycle CU on one macro port.
+     - serious
+     - Only the line that changes is reloaded; the shared lane takes the horizontal
+       axial candidates of both bases, whose above pair never changes.
+     - schedule model report (worst port occupancy per macro over every base
+       fraction); ``test=workload`` (goal ``uni16_rate_excess``)
+   * - R3
+     - Two-beat lane buffers behind one ``win_ready`` throttle the stream and overflow
+       with beats in flight.
+     - serious
+     - Four-word write queue per macro; ``win_ready`` is a credit over the beats in
+       flight, counted against their target lanes.
+     - ``test=workload`` with beats at full rate, bit-exact; schedule model
+   * - R4
+     - With five slots busy, the sixth window overwrites a slot still being read.
+     - serious
+     - A slot is released only after its CU's last pair load; ``win_ready`` holds off
+       beats for it; a beat's slot field is checked.
+     - ``test=slots``
+   * - R5
+     - Three or six lanes miss the throughput bound with whole candidates per lane.
+     - serious
+     - ``LANES`` is chosen from 2, 4 and 5; the specification states the miss at 3 and 6.
+     - schedule model report; first synthesis record in runs/
+   * - R6
+     - A class change mixes two CUs' costs in the sorter.
+     - serious
+     - Frames of one length per class for every CU size; after a change of class the
+       sequencer adds one frame of the old class, enforced through ``desc_ready``.
+     - ``test=classes`` (every class pair back to back, latency per class constant)
+   * - R7
+     - ``rec_`` traffic after an acceptance delays the template read.
+     - serious
+     - Two reserved read cycles after acceptance; ``rec_`` beats wait in a queue whose
+       older entries are overlaid on the template.
+     - ``test=rows``
+   * - R8
+     - A bottom-row segment that fills line-buffer words only in part needs a
+       read-modify-write.
+     - minor
+     - The ``rec_`` queue merges partial words by read-modify-write, one beat at a
+       time, inside the ``rec_`` rate bound.
+     - ``test=rows`` (unaligned segments across an 8,192-sample row)
+   * - R9
+     - A 27.6 um lane channel is too small for the lane.
+     - serious
+     - West strip about 24 um, tiles about 71 um wide with 37 um channels, row gaps
+       used; density per region reported, at most 75% at placement.
+     - floorplan check in CI; density report of the first placement
+   * - R10
+     - The cell estimate was low against the machine's one-level capacity.
+     - serious
+     - First synthesis must stay under 110,000 cells; ``LANES`` chosen from 2, 4, 5.
+     - first-synthesis record in runs/
+   * - R11
+     - A synchronous reset cannot reach registers behind a closed clock gate.
+     - serious
+     - Every gate enable is ORed with the synchronized reset.
+     - four-state reset simulation from a random start; ``test=reset_both``
+   * - R12
+     - Ports accept transfers during the reset synchronizer's delay; a ``rec_`` beat
+       right after release is lost.
+     - serious
+     - Handshakes are gated by the synchronized reset; ``rec_valid`` and
+       ``ring_in_valid`` stay low for six cycles after release (bench assertion).
+     - ``test=reset_core``, ``test=reset_ring``, ``test=reset_both``
+   * - R13
+     - The latency table left out the lane stagger.
+     - minor
+     - Stagger of 0, 0, 1, 1, 2 in the table; total 69 of 72.
+     - ``test=workload`` (goal ``uni16_latency_excess``)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A registered ``desc_ready`` is decided before the descriptor's class is known, so
+       a CU of another class raised in the first possible cycle could mix with the last
+       costs of the previous CU.
+     - serious
+     - The port rule keeps ``desc_data`` stable while ``desc_valid`` is high. The
+       sequencer takes the waiting descriptor's class from the previous cycle and
+       assumes a change of class when no descriptor was waiting.
+     - ``test=classes`` (a descriptor raised in the first allowed cycle after a change
+       of class)
+   * - S2
+     - A slot could count as resident while its words still wait in the lanes' write
+       queues, behind lane reads.
+     - serious
+     - A slot is resident only when every lane reports that none of its words is
+       queued and window fill's own pipeline is empty of it.
+     - ``test=slots``, ``test=workload`` (windows arriving just in time)
+   * - S3
+     - Configuration writes close together are lost, since the ring has no
+       backpressure and each write waits for a handshake.
+     - serious
+     - ``CONFIG`` lives in the ring domain and is copied to the core by a handshake
+       that runs continuously, so a write never waits; the last value always arrives.
+     - ``test=ring`` (writes back to back during traffic)
+   * - S4
+     - The asynchronously cleared synchronizer output drives the port handshakes and
+       synchronous logic directly, so a reset that falls just before an edge can leave
+       ``desc_ready`` metastable at the partition.
+     - serious
+     - Two ordinary flip-flops follow the asynchronously cleared pair, and only their
+       output is used; the minimum reset length grows to eight cycles.
+     - ``test=reset_core``, ``test=reset_both``; crossings check
+   * - S5
+     - A CU with one uni-predicted and one bi-predicted base has no defined schedule or
+       latency.
+     - serious
+     - Such a CU is of class B; the uni-predicted base runs its second pass idle.
+     - ``test=classes`` (both mixed orders)
