@@ -120,7 +120,7 @@ Result
 ===========  =====================================================================
 bits         description
 ===========  =====================================================================
-1:0          prediction direction of the chosen candidate's base
+1:0          prediction direction of the chosen candidate's base (1, 2 or 3)
 19:2         L0 vector, horizontal (zero when L0 is unused)
 37:20        L0 vector, vertical
 55:38        L1 vector, horizontal (zero when L1 is unused)

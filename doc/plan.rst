@@ -208,20 +208,28 @@ Each of these cycles is a read of the even macro, the odd macro, both or neither
 depending on the tags. A cycle in which a macro is not read is free for one write from
 that macro's write queue. Lane reads always have priority, because the schedule is fixed.
 
-The first candidate of a CU is loaded in the lane's last frame of the previous CU when
-the two CUs are of the same class and follow each other without a gap. Otherwise the lane
-runs a load frame of the new class before it, with the same read cycles. A CU's first
-candidate always has a new slot, so its lines are always read.
+The load frame of a CU's first candidate always starts at ``a + 3 + (l >> 1)``. When the
+two CUs are of the same class and follow each other without a gap, it is the previous
+CU's last compute frame. When a CU of the same class comes up to ``P - 1`` cycles late,
+the load frame overlaps the end of that compute frame; the read cycles of the two frames
+then still fall on different cycles of each macro. After a change of class the extra
+frame of the sequencer keeps the two apart.
+
+Slot numbers come back every fifth CU, and an idle pass keeps its old tags, so the
+first candidate of a CU reads every line it needs whatever the tags say, and the tags of
+a pass that it leaves idle are cleared.
 
 Lane pipeline
 ~~~~~~~~~~~~~
 
-A chunk computed in cycle ``u`` passes four register stages:
+The nine samples of each line that a chunk needs are selected from the pair register
+in cycle ``u - 1``, which the loads allow because a chunk's lines are complete two cycles
+before its compute frame. A chunk computed in cycle ``u`` then passes four register
+stages:
 
-#. end of ``u``: sample selection and horizontal interpolation. From each of the pair's
-   two lines, nine samples starting at ``s0 = 8 * chunk + d + 2`` (``d = dx`` above,
-   ``dy`` left) are selected, and ``h = 16*a + f*(a' - a)`` is formed for eight
-   neighbouring pairs (``f = fx`` above, ``fy`` left).
+#. end of ``u``: horizontal interpolation. Of the nine samples of each line, starting at
+   ``s0 = 8 * chunk + d + 2`` (``d = dx`` above, ``dy`` left), ``h = 16*a + f*(a' - a)``
+   is formed for eight neighbouring pairs (``f = fx`` above, ``fy`` left).
 #. end of ``u + 1``: vertical interpolation and rounding,
    ``pred = (16*h0 + g*(h1 - h0) + 128) >> 8`` (``g = fy`` above, ``fx`` left).
 #. end of ``u + 2``: averaging with the previous cycle's pass 0 prediction in class B, and
@@ -231,7 +239,9 @@ A chunk computed in cycle ``u`` passes four register stages:
 The cost of a candidate is valid at the lane output in cycle ``u_last + 4``, one cycle
 long, with its candidate index. The lane's copy of the current template (16 above and 16
 left samples) is loaded from window fill's broadcast register while the CU's first chunk
-is in stage 2.
+is in stage 2. Template samples beyond ``Ta`` or ``Tl``, or on a side not in use, may be
+unknown (an 8-wide CU at the right edge reads past column 8,191, and an 8-high CU in the
+last rows past row 127); they are masked before the difference and never reach a cost.
 
 Expansion and issue
 ~~~~~~~~~~~~~~~~~~~
