@@ -29,41 +29,49 @@ module armc_fill_template
 );
 
   // ADDRESSES
-  // x = 8 * x8 = 72 * group + 8 * rest with group = x8 / 9 (a multiply by
-  // 911 / 2^13, exact for ten bits), so the first word, its macro and the
-  // sample offset in it follow from rest alone. The offset is 0, 4 or 8, so
-  // the 16 columns never reach a third word.
-  logic [9:0]  x8;
-  logic [6:0]  group;
-  logic [3:0]  rest;
-  logic [1:0]  first_macro;
-  logic        first_carry;
-  logic [1:0]  first_offset;                    // in fours of samples
+  // x = 8 * x8 with x8 = 9 * group + rest puts the first word (x / 12) at
+  // address 2 * group + (rest >= 5) and the second at 2 * group + 0, 1 or 2
+  // by rest, and the sample offset at 0, 4 or 8, so the 16 columns never
+  // reach a third word. Rest comes from the octal digits of x8 (8 is -1
+  // mod 9) beside the multiply by 911 / 2^13 (exact for ten bits) that gives
+  // group, so only an increment follows the multiply.
+  logic [9:0]        x8;
+  logic [6:0]        group;
+  logic [6:0]        group_next;
+  logic signed [5:0] digits;
+  logic [3:0]        rest;
+  logic [1:0]        first_macro;
+  logic [1:0]        first_offset;              // in fours of samples
+  logic [7:0]        first_addr;
+  logic [7:0]        second_addr;
 
   assign x8 = position[9:0];
   assign group = 7'((20'(x8) * 20'd911) >> 13);
-  assign rest = 4'(x8 - 10'(group) * 10'd9);
+  assign group_next = group + 7'd1;
+  assign digits = 6'(x8[2:0]) + 6'(x8[8:6]) - 6'(x8[5:3]) - 6'(x8[9]);
+  assign rest = mod9(digits);
 
   always_comb begin
     case (rest)
-      4'd0:    {first_macro, first_carry, first_offset} = {2'd0, 1'b0, 2'd0};
-      4'd1:    {first_macro, first_carry, first_offset} = {2'd0, 1'b0, 2'd2};
-      4'd2:    {first_macro, first_carry, first_offset} = {2'd1, 1'b0, 2'd1};
-      4'd3:    {first_macro, first_carry, first_offset} = {2'd2, 1'b0, 2'd0};
-      4'd4:    {first_macro, first_carry, first_offset} = {2'd2, 1'b0, 2'd2};
-      4'd5:    {first_macro, first_carry, first_offset} = {2'd0, 1'b1, 2'd1};
-      4'd6:    {first_macro, first_carry, first_offset} = {2'd1, 1'b1, 2'd0};
-      4'd7:    {first_macro, first_carry, first_offset} = {2'd1, 1'b1, 2'd2};
-      default: {first_macro, first_carry, first_offset} = {2'd2, 1'b1, 2'd1};
+      4'd0:    {first_macro, first_offset} = {2'd0, 2'd0};
+      4'd1:    {first_macro, first_offset} = {2'd0, 2'd2};
+      4'd2:    {first_macro, first_offset} = {2'd1, 2'd1};
+      4'd3:    {first_macro, first_offset} = {2'd2, 2'd0};
+      4'd4:    {first_macro, first_offset} = {2'd2, 2'd2};
+      4'd5:    {first_macro, first_offset} = {2'd0, 2'd1};
+      4'd6:    {first_macro, first_offset} = {2'd1, 2'd0};
+      4'd7:    {first_macro, first_offset} = {2'd1, 2'd2};
+      default: {first_macro, first_offset} = {2'd2, 2'd1};
     endcase
   end
 
-  // Macro m holds the first or second word at address 2 * group +
-  // first_carry, or at the next address when m comes before the first
-  // word's macro. The macro after the second word is not read.
+  assign first_addr = {group, rest >= 4'd5};
+  assign second_addr = (rest == 4'd8) ? {group_next, 1'b0} : {group, rest >= 4'd3};
+
+  // The macro after the second word's is not read.
   always_comb begin
     for (int m = 0; m < 3; m++) begin
-      above_addr[m] = {group, first_carry} + 8'(2'(m) < first_macro);
+      above_addr[m] = (2'(m) == first_macro) ? first_addr : second_addr;
       above_read[m] = 2'(m) != ((first_macro == 2'd0) ? 2'd2 : first_macro - 2'd1);
     end
   end
@@ -111,8 +119,8 @@ module armc_fill_template
       macro_q <= first_macro;
       offset_q <= first_offset;
       odd_q <= position[10];
-      word_addr_q[0] <= {group, first_carry};
-      word_addr_q[1] <= {group, first_carry} + 8'(first_macro == 2'd2);
+      word_addr_q[0] <= first_addr;
+      word_addr_q[1] <= second_addr;
     end
   end
 
@@ -189,6 +197,14 @@ module armc_fill_template
     if (fifth_q)
       tmpl <= {left_q, above};
   end
+
+  // x8 mod 9 of its alternating octal digit sum, which lies in -8 .. 14
+  function automatic logic [3:0] mod9(input logic signed [5:0] value);
+    mod9 = 4'd0;
+    for (int v = -8; v <= 14; v++)
+      if (value == 6'(v))
+        mod9 = 4'((v + 9) % 9);
+  endfunction
 
   // Later entries are newer, so the last entry that covers a sample gives it.
   function automatic logic [159:0] overlay(
