@@ -374,6 +374,7 @@ module armc_tb;
   int     desc_limit;                         // jobs from here on wait
   bit     desc_enable;
   bit     win_enable;
+  bit     win_just_in_time;                   // a window starts once the CU before it is taken
   bit     traffic_on;
   int     win_job;
   int     win_index;
@@ -460,6 +461,7 @@ module armc_tb;
   int         config_early_job;
   bit         config_early_landed;
   int         config_early_writes;
+  int         config_bursts;
 
   function automatic bit config_ready(input int job);
     logic [1:0] wanted;
@@ -885,7 +887,7 @@ module armc_tb;
           win_gap = 1 + random_below(3);
         if (win_gap > 0) begin
           win_gap--;
-        end else if (traffic_on && win_enable && win_job < job_count) begin
+        end else if (traffic_on && win_enable && win_job < job_count && (!win_just_in_time || win_job <= desc_next)) begin
           if (win_job == inject_job && win_index == inject_after && !inject_sent) begin
             win_valid <= 1'b1;
             win_data <= bad_beat(win_job);
@@ -1416,6 +1418,9 @@ module armc_tb;
   endtask
 
   task automatic run_slots();
+    int          first;
+    int          settle_min;
+    int          settle_max;
     int          set;
     int          count;
     logic [15:0] status;
@@ -1451,6 +1456,24 @@ module armc_tb;
     ring_read(8'h02, status);
     if (status[0] !== 1'b1)
       fail("STATUS.slot_error not set after a beat for the wrong slot");
+
+    // Windows just in time: each descriptor waits at the port while its
+    // window streams in behind the previous CU's lane reads.
+    win_just_in_time = 1;
+    first = job_count;
+    for (int i = 0; i < 8; i++)
+      add_job(set_first[set] + (count + i) % set_size[set], PRESENT_EAGER, REC_EARLY, 0);
+    wait_drained();
+    win_just_in_time = 0;
+    settle_min = 1000000;
+    settle_max = 0;
+    for (int job = first; job < job_count; job++) begin
+      if (job_accept[job] - job_win_end[job] < settle_min)
+        settle_min = int'(job_accept[job] - job_win_end[job]);
+      if (job_accept[job] - job_win_end[job] > settle_max)
+        settle_max = int'(job_accept[job] - job_win_end[job]);
+    end
+    $display("slots: windows just in time, accepted %0d to %0d cycles after their last beat", settle_min, settle_max);
 
     // Sixteen partial line-buffer beats on consecutive cycles overrun the
     // rec_ queue on purpose, so the rate rule is off for them.
@@ -1511,11 +1534,30 @@ module armc_tb;
     $display("backpressure: %0d cycles with a descriptor held by the result credits", credit_stalls);
   endtask
 
-  task automatic ring_exercise();
+  // CONFIG changes only while no descriptor waits at the port, and the
+  // last write of a burst sets what the next CU needs, so that CU shows
+  // whether the last value arrived.
+  task automatic config_burst();
+    int          frame;
+    logic [1:0]  final_value;
+    if (desc_next >= job_count)
+      return;
+    desc_limit = desc_next;
+    while (desc_valid)
+      @(negedge clk);
+    final_value = 2'(cu_config(job_cu[desc_next]));
+    for (int i = 1; i <= 4; i++)
+      ring_send(8'h40, 8'h01, {6'd0, final_value ^ 2'(i)}, 8'h00, 0, frame);
+    ring_wait(frame);
+    desc_limit = MAX_JOBS;
+    config_bursts++;
+  endtask
+
+  task automatic ring_exercise(input int turn);
     logic [15:0] value;
     int          frame;
     int          choice;
-    choice = random_below(10);
+    choice = (turn < 11) ? turn : random_below(11);
     case (choice)
       0: begin
         ring_read(8'h00, value);
@@ -1548,6 +1590,7 @@ module armc_tb;
         ring_send({2'd0, 6'(random_below(64))}, 8'h01, 8'(random_word()), 8'(random_word()), 0, frame);
         ring_wait(frame);
       end
+      10: config_burst();
       default: begin
         ring_send({2'd3, 6'(random_below(64))}, 8'h01, 8'(random_word()), 8'(random_word()), 0, frame);
         ring_wait(frame);
@@ -1567,6 +1610,7 @@ module armc_tb;
   task automatic run_ring();
     int set;
     int directed;
+    int turn;
     load_set("config", set);
     load_set("bench_config", directed);
     ring_gap_max = 3;
@@ -1574,15 +1618,19 @@ module armc_tb;
     add_set(set, PRESENT_EAGER, REC_EARLY);
     add_set(directed, PRESENT_EAGER, REC_EARLY);
     start_traffic();
+    turn = 0;
     while (desc_next < job_count || res_pending.size() > 0) begin
-      ring_exercise();
+      ring_exercise(turn);
+      turn++;
       repeat (random_below(5)) @(posedge ring_clk);
     end
     quiet_status_check();
     if (config_early_writes == 0)
       fail("no configuration write landed while the CU before it was in flight");
-    $display("ring: %0d configuration writes, %0d of them during the previous CU, %0d STATUS reads",
-             config_writes, config_early_writes, status_reads);
+    if (config_bursts == 0)
+      fail("no burst of configuration writes was sent");
+    $display("ring: %0d frames, %0d configuration writes for CUs, %0d of them during the previous CU, %0d bursts, %0d STATUS reads",
+             frames_made, config_writes, config_early_writes, config_bursts, status_reads);
   endtask
 
   // The configuration set, started at its first CU that does not use the
@@ -1845,6 +1893,7 @@ module armc_tb;
     desc_limit = MAX_JOBS;
     desc_enable = 1;
     win_enable = 1;
+    win_just_in_time = 0;
     traffic_on = 0;
     win_job = 0;
     win_index = 0;
@@ -1896,6 +1945,7 @@ module armc_tb;
     config_early_job = -1;
     config_early_landed = 0;
     config_early_writes = 0;
+    config_bursts = 0;
     frames_made = 0;
     ring_tx_frame = -1;
     ring_tx_pos = 0;
