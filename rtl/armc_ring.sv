@@ -1,0 +1,247 @@
+// Configuration ring node with its registers and the two crossings to the core clock.
+module armc_ring (
+  input  logic       clk,
+  input  logic       rst,
+  input  logic       ring_clk,
+  input  logic       ring_rst,
+  // Every register here is an ordinary flop, so shift needs no control.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic       scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic       ring_in_valid,
+  input  logic [7:0] ring_in_data,
+  output logic       ring_out_valid,
+  output logic [7:0] ring_out_data,
+  output logic       cfg_above_en,
+  output logic       cfg_left_en,
+  output logic       cfg_valid,
+  input  logic       slot_error,
+  input  logic       rec_overflow,
+  input  logic [7:0] res_count
+);
+
+  localparam logic [15:0] BLOCK_ID = 16'h0A7C;
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_CONFIG = 8'h01;
+  localparam logic [7:0] ADDR_STATUS = 8'h02;
+  localparam logic [1:0] OP_WRITE = 2'd1;
+  localparam logic [1:0] OP_READ = 2'd2;
+  localparam logic [1:0] OP_REPLY = 2'd3;
+  localparam logic [1:0] CONFIG_RESET = 2'b11;
+  localparam int STATUS_BITS = 10;
+
+  // FRAME POSITION
+  // A byte after a cycle without valid starts a frame.
+  logic [1:0] byte_index;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst)
+      byte_index <= '0;
+    else if (ring_in_valid)
+      byte_index <= byte_index + 2'd1;
+    else
+      byte_index <= '0;
+  end
+
+  // FRAME DECODE
+  logic [1:0] operation;
+  logic [5:0] hops;
+  logic request;
+  logic local_frame;                            // write or read frame for this node
+  logic local_write;
+  logic [7:0] address_q;
+  logic [1:0] write_low_q;                      // CONFIG bits of data byte 2
+  logic [7:0] read_high_q;                      // high read byte, taken with the low one
+  logic [15:0] read_value;
+
+  assign operation = ring_in_data[7:6];
+  assign hops = ring_in_data[5:0];
+  assign request = (operation == OP_WRITE) | (operation == OP_READ);
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      local_frame <= 1'b0;
+      local_write <= 1'b0;
+    end else if (ring_in_valid && byte_index == 2'd0) begin
+      local_frame <= request & (hops == 6'd0);
+      local_write <= operation == OP_WRITE;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_in_valid && byte_index == 2'd1)
+      address_q <= ring_in_data;
+    if (ring_in_valid && byte_index == 2'd2) begin
+      write_low_q <= ring_in_data[1:0];
+      read_high_q <= read_value[15:8];
+    end
+  end
+
+  // REGISTERS
+  logic [1:0] config_q;
+  logic [STATUS_BITS-1:0] status_q;
+
+  always_comb begin
+    case (address_q)
+      ADDR_ID: read_value = BLOCK_ID;
+      ADDR_CONFIG: read_value = {14'd0, config_q};
+      ADDR_STATUS: read_value = {status_q[9:2], 6'd0, status_q[1:0]};
+      default: read_value = '0;
+    endcase
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst)
+      config_q <= CONFIG_RESET;
+    else if (ring_in_valid && byte_index == 2'd3 && local_frame && local_write && address_q == ADDR_CONFIG)
+      config_q <= write_low_q;
+  end
+
+  // RING OUTPUT
+  logic [7:0] out_byte;
+
+  always_comb begin
+    out_byte = ring_in_data;
+    case (byte_index)
+      2'd0: begin
+        if (request && hops == 6'd0)
+          out_byte = {OP_REPLY, 6'd0};
+        else if (request)
+          out_byte = {operation, hops - 6'd1};
+      end
+      2'd2: begin
+        if (local_frame && !local_write)
+          out_byte = read_value[7:0];
+      end
+      2'd3: begin
+        if (local_frame && !local_write)
+          out_byte = read_high_q;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Gated by the reset, so the port is low from the second edge after the pin falls.
+  logic out_valid_q;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst)
+      out_valid_q <= 1'b0;
+    else
+      out_valid_q <= ring_in_valid;
+  end
+
+  assign ring_out_valid = out_valid_q & !ring_rst;
+
+  always_ff @(posedge ring_clk) begin
+    ring_out_data <= out_byte;
+  end
+
+  // CONFIGURATION CROSSING
+  // Four-phase handshake that runs all the time. The hold register loads only
+  // while request and acknowledge are both low, so it is stable whenever the
+  // other side copies it. The receiving side acknowledges by following the
+  // synchronized request, also under its own reset, so the handshake keeps
+  // running through a reset of either side and the first copy after a reset
+  // is never older than one round.
+  logic cfg_req;
+  logic [1:0] cfg_hold;
+  logic cfg_ack;
+  logic cfg_req_core;
+  logic cfg_ack_ring;
+  logic cfg_copy;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      cfg_req <= 1'b0;
+    end else if (!cfg_req && !cfg_ack_ring) begin
+      cfg_req <= 1'b1;
+    end else if (cfg_req && cfg_ack_ring) begin
+      cfg_req <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst && !cfg_req && !cfg_ack_ring)
+      cfg_hold <= config_q;
+  end
+
+  armc_sync u_cfg_req_sync (
+    .clk (clk),
+    .d   (cfg_req),
+    .q   (cfg_req_core)
+  );
+
+  assign cfg_copy = cfg_req_core & !cfg_ack;
+
+  always_ff @(posedge clk) begin
+    cfg_ack <= cfg_req_core;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_valid <= 1'b0;
+      cfg_above_en <= 1'b0;
+      cfg_left_en <= 1'b0;
+    end else if (cfg_copy) begin
+      cfg_valid <= 1'b1;
+      cfg_above_en <= cfg_hold[0];
+      cfg_left_en <= cfg_hold[1];
+    end
+  end
+
+  armc_sync u_cfg_ack_sync (
+    .clk (ring_clk),
+    .d   (cfg_ack),
+    .q   (cfg_ack_ring)
+  );
+
+  // STATUS CROSSING
+  // The same handshake from the core to the ring. STATUS reads zero after a
+  // ring reset until the first snapshot lands.
+  logic status_req;
+  logic [STATUS_BITS-1:0] status_hold;
+  logic status_ack;
+  logic status_req_ring;
+  logic status_ack_core;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_req <= 1'b0;
+    end else if (!status_req && !status_ack_core) begin
+      status_req <= 1'b1;
+    end else if (status_req && status_ack_core) begin
+      status_req <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && !status_req && !status_ack_core)
+      status_hold <= {res_count, rec_overflow, slot_error};
+  end
+
+  armc_sync u_status_req_sync (
+    .clk (ring_clk),
+    .d   (status_req),
+    .q   (status_req_ring)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    status_ack <= status_req_ring;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst)
+      status_q <= '0;
+    else if (status_req_ring && !status_ack)
+      status_q <= status_hold;
+  end
+
+  armc_sync u_status_ack_sync (
+    .clk (clk),
+    .d   (status_ack),
+    .q   (status_ack_core)
+  );
+
+endmodule
