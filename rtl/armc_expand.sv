@@ -4,6 +4,7 @@ module armc_expand
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                rst_port,
   input  logic                scan_en,
 
   input  logic                desc_valid,
@@ -55,7 +56,7 @@ module armc_expand
   // port is closed while the reset is asserted, and every control register
   // is held in reset then, so only data registers see the difference, and
   // the reset stays off the wide enables.
-  assign desc_ready = ready_q & ~rst;
+  assign desc_ready = ready_q & ~rst_port;
   assign accept = desc_valid & ready_q;
 
   assign wait_bi = desc_data[1:0] == 2'd3 || desc_data[75:74] == 2'd3;

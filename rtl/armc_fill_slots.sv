@@ -4,6 +4,7 @@ module armc_fill_slots
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          rst_port,
 
   input  logic                          win_valid,
   output logic                          win_ready,
@@ -64,7 +65,7 @@ module armc_fill_slots
   // closed while the reset is asserted, and every control register is held
   // in reset then, so only data registers see the difference, and the reset
   // stays off the wide enables.
-  assign win_ready = ready_q & ~rst;
+  assign win_ready = ready_q & ~rst_port;
   assign accept = win_valid & ready_q;
   assign take = accept & beat_slot == fill_q;
   assign drop = accept & beat_slot != fill_q;

@@ -7,7 +7,8 @@ module armc_reset_sync (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic scan_en,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic rst
+  output logic rst,
+  output logic rst_port                         // the same reset, for the port handshakes
 );
 
   // CLEARING STAGES
@@ -33,14 +34,19 @@ module armc_reset_sync (
   // PLAIN STAGES
   // The first plain stage also samples the asynchronous assertion, so it may go
   // metastable there; only the second one drives the design.
+  // The port copy drives only the few handshake gates next to the pins, so the
+  // reset tree of the whole design stays off the port budgets.
   logic assert_q;
   logic rst_q;
+  logic rst_dup0;
 
   always_ff @(posedge clk) begin
     assert_q <= stable_n;
     rst_q <= assert_q;
+    rst_dup0 <= assert_q;
   end
 
   assign rst = rst_q;
+  assign rst_port = rst_dup0;
 
 endmodule

@@ -4,6 +4,7 @@ module armc_result
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_port,
   input  logic        acc_q,
   // Only the bases and the parsed index are kept from the descriptor.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -159,7 +160,7 @@ module armc_result
   logic pop;
 
   // Gated by the reset, so the port is low from the second edge after the pin falls.
-  assign res_valid = res_used[0] & !rst;
+  assign res_valid = res_used[0] & !rst_port;
   assign pop = res_valid & res_ready;
   assign res_shifted = pop ? (res_used >> 1) : res_used;
   assign res_write = {RES_DEPTH{regen_valid}} & ~res_shifted & {res_shifted[RES_DEPTH-2:0], 1'b1};

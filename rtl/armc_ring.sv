@@ -4,6 +4,7 @@ module armc_ring (
   input  logic       rst,
   input  logic       ring_clk,
   input  logic       ring_rst,
+  input  logic       ring_rst_port,
   // Every register here is an ordinary flop, so shift needs no control.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic       scan_en,
@@ -132,7 +133,7 @@ module armc_ring (
       out_valid_q <= ring_in_valid;
   end
 
-  assign ring_out_valid = out_valid_q & !ring_rst;
+  assign ring_out_valid = out_valid_q & !ring_rst_port;
 
   always_ff @(posedge ring_clk) begin
     ring_out_data <= out_byte;

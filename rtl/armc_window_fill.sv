@@ -4,6 +4,7 @@ module armc_window_fill
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          rst_port,
   input  logic                          scan_en,
 
   // Reserved bits of the beats and all but the CU position of the descriptor
@@ -40,6 +41,7 @@ module armc_window_fill
   armc_fill_slots u_slots (
     .clk            (clk),
     .rst            (rst),
+    .rst_port       (rst_port),
     .win_valid      (win_valid),
     .win_ready      (win_ready),
     .win_data       (win_data[249:0]),

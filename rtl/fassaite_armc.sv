@@ -39,20 +39,24 @@ module fassaite_armc
 
   // RESETS
   logic rst;
+  logic rst_port;
   logic ring_rst;
+  logic ring_rst_port;
 
   armc_reset_sync u_rst_core (
     .clk     (clk),
     .arst_n  (rst_n),
     .scan_en (scan_en),
-    .rst     (rst)
+    .rst      (rst),
+    .rst_port (rst_port)
   );
 
   armc_reset_sync u_rst_ring (
     .clk     (ring_clk),
     .arst_n  (ring_rst_n),
     .scan_en (scan_en),
-    .rst     (ring_rst)
+    .rst      (ring_rst),
+    .rst_port (ring_rst_port)
   );
 
   // EXPANSION
@@ -72,6 +76,7 @@ module fassaite_armc
   armc_expand u_expand (
     .clk           (clk),
     .rst           (rst),
+    .rst_port      (rst_port),
     .scan_en       (scan_en),
     .desc_valid    (desc_valid),
     .desc_ready    (desc_ready),
@@ -107,6 +112,7 @@ module fassaite_armc
   armc_window_fill u_fill (
     .clk            (clk),
     .rst            (rst),
+    .rst_port       (rst_port),
     .scan_en        (scan_en),
     .win_valid      (win_valid),
     .win_ready      (win_ready),
@@ -184,6 +190,7 @@ module fassaite_armc
   armc_result u_result (
     .clk       (clk),
     .rst       (rst),
+    .rst_port  (rst_port),
     .acc_q     (acc_q),
     .desc_q    (desc_q),
     .sel_index (sel_index),
@@ -202,6 +209,7 @@ module fassaite_armc
     .rst            (rst),
     .ring_clk       (ring_clk),
     .ring_rst       (ring_rst),
+    .ring_rst_port  (ring_rst_port),
     .scan_en        (scan_en),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
