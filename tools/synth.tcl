@@ -47,6 +47,11 @@ set_keep_hierarchy -in_place $::env(SYNTH_UNITS)
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# CLOCK GATING
+# Register enables become ICG cells, which replace a multiplexer on every
+# register bit behind an enable; the scan swap joins their SE pins to scan_en.
+set_clock_gating -cells ICGx2_ASAP7_75t_L
+
 # SYNTHESIS
 synthesize -effort high
 
