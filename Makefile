@@ -1,0 +1,33 @@
+DESIGN := fassaite_armc
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+PYTHON ?= python3
+
+.PHONY: all test model early check-floorplan equivalence signoff clean
+all: place
+
+include tools/tools.mk
+include flow/flow.mk
+
+# TESTS
+# The command that CI and the README name: the locked limits, the design
+# description and every bench run on the RTL, with the mutants.
+test: model
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/test
+
+model:
+	$(PYTHON) -m pytest -q model
+	$(PYTHON) model/gen_cases.py --check
+
+# LAYOUT CHECKS
+early: $(FLOW_RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
+
+check-floorplan: $(FLOW_RESULTS)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py $(SYNTH_NETLIST) $(FLOW_RESULTS)/3_place.def
+
+# SIGN-OFF
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+
+clean:
+	rm -rf build/*
