@@ -10,9 +10,9 @@ include flow/flow.mk
 
 # TESTS
 # The command that CI and the README name: the locked limits, the design
-# description and every bench run on the RTL, with the mutants.
+# description, every bench run on the RTL, coverage and the mutants.
 test: model
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test
 
 model:
 	$(PYTHON) -m pytest -q model
