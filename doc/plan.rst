@@ -260,7 +260,7 @@ Acceptance
 ``desc_ready`` comes from a register. It is high in cycle ``t`` only when, as seen in
 cycle ``t - 1``:
 
-* neither reset is asserted, no descriptor was accepted in ``t - 1``, and the
+* the core reset is not asserted, no descriptor was accepted in ``t - 1``, and the
   configuration has reached the core since the last core reset;
 * the oldest slot that holds a window (the next slot to consume, in ring order) is
   resident;
@@ -283,13 +283,17 @@ Window slots
 Window fill holds five slots, filled and consumed in ring order. A slot is free, filling,
 written (last beat accepted), resident, or in use. ``win_ready`` is high only when the
 next slot to fill is free or filling and every lane has queue room for the beats already
-in flight (a credit of four words for each macro queue, taken when a beat that targets
-the lane is accepted and returned when the word is written). A beat whose slot field is
+in flight. Each macro queue has a credit of four words, returned when a word is written.
+Since the next beat's base is not known before it arrives, every accepted beat takes a
+credit from every lane, which costs at most one cycle of ``win_ready`` against counting
+only the target lanes. A beat is registered at the port, presented to its lanes in the
+next cycle and can be written into a macro in the cycle after that. A beat whose slot field is
 not the slot being filled is dropped and sets ``STATUS.slot_error``.
 
 A written slot becomes resident only once every target lane has written every word of it
 into its macros: each lane reports which slots still have words in its queues, and window
-fill also waits for the beats in its own pipeline. A slot in use is released
+fill waits two cycles after the last beat before it reads those reports, which covers
+the beats in its own pipeline. A slot in use is released
 ``(n0 + 1)*P + 5`` cycles after its CU's acceptance, after the CU's last pair load.
 
 Line buffer, edge store and the template
@@ -299,8 +303,9 @@ The line buffer holds, for every column of the picture, the lowest reconstructed
 so far in the current CTU row. At the start of a CTU row that is the row above it, and
 in z-scan order it is exactly the above template of every CU. Three 256 x 128 macros hold
 768 words of 12 samples (9,216 columns), word ``w = x / 12`` in macro ``w mod 3`` at
-address ``w / 3``. Any 16 consecutive columns lie in at most three consecutive words,
-which are in three different macros, so the above template is one read cycle.
+address ``w / 3``. A CU starts at a multiple of 8, which lies at offset 0, 4 or 8 of a
+word, so its 16 above columns lie in two consecutive words, which are in two different
+macros, and the above template is one read cycle.
 
 The edge store holds, for each of the 128 rows of the current CTU row, the rightmost
 reconstructed sample so far, which at the start of a CTU is the left CTU's right column.
@@ -311,7 +316,7 @@ Both memories are written from ``rec_`` beats through a queue of four entries, a
 to the word at entry (word address, 12 or 16 sample mask, data). A whole line-buffer word
 is one write. A partial word is a read-modify-write, one beat at a time, in at most three
 cycles. After each acceptance ``a``, cycles ``a + 2`` and ``a + 3`` are reserved for the
-template: the three line-buffer macros are read in ``a + 2`` and the edge store in
+template: the two line-buffer macros that hold the template are read in ``a + 2`` and the edge store in
 ``a + 2`` and ``a + 3``, and the queue issues no access to these macros then. The words
 read are then overlaid, oldest first, with every queue entry that was accepted no later
 than the acceptance cycle, so the template sees every ``rec_`` beat accepted up to and
