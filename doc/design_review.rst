@@ -40,7 +40,8 @@ First review
        with beats in flight.
      - serious
      - Four-word write queue per macro; ``win_ready`` is a credit over the beats in
-       flight, counted against their target lanes.
+       flight. Each beat takes a credit from every lane, since its base is not known
+       before it arrives; that costs at most a cycle of ``win_ready``.
      - ``test=workload`` with beats at full rate, bit-exact; schedule model
    * - R4
      - With five slots busy, the sixth window overwrites a slot still being read.
