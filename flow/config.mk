@@ -22,12 +22,13 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* 
                                  *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 
 # FLOORPLAN
-# The first synthesis gave 17,707 um2 of cells beside 19,814 um2 of macros, so
-# a core of 59,560 um2 holds them at 63%. Die 174.42 x 348.84 um (west edge
-# exactly twice the north edge), core inset by 4 rows (1.08 um) on every side:
-# 172.26 x 346.68 um, 1,284 rows of 0.27 um, 62.8% full at synthesis.
-export DIE_AREA = 0 0 174.42 348.84
-export CORE_AREA = 1.08 1.08 173.34 347.76
+# Synthesis with inferred clock gates gives 15,924 um2 of cells beside
+# 19,814 um2 of macros, so a core of 56,700 um2 holds them at 63%. Die
+# 170.10 x 340.20 um (west edge exactly twice the north edge), core inset by 4
+# rows (1.08 um) on every side: 167.94 x 338.04 um, 1,252 rows of 0.27 um,
+# 63.0% full at synthesis.
+export DIE_AREA = 0 0 170.10 340.20
+export CORE_AREA = 1.08 1.08 169.02 339.12
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export PIN_ORDER_FILE = $(FLOW_DIR)/pin_order.txt

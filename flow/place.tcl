@@ -1,6 +1,20 @@
 source [file join [file dirname [info script]] regions.tcl]
 set block [ord::get_db_block]
 
+proc report_slack {when} {
+    utl::report [format "Setup WNS %.1f ps, TNS %.0f ps, hold WNS %.1f ps %s" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] $when]
+}
+
+# SETUP REPAIR
+# Ideal clocks and placement parasitics; hold waits for the clock tree.
+report_slack "before repair"
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing_helper -setup
+detailed_placement
+estimate_parasitics -placement
+
 # CELLS AND UTILIZATION
 # Taps count toward utilization but not as placed cells.
 set core [$block getCoreArea]
@@ -28,9 +42,7 @@ utl::report [format "Placed cells %d, cell area %.0f um2, utilization %.1f%%, SL
 
 # TIMING
 # Slow corner, placement parasitics, ideal clocks.
-utl::report [format "Setup WNS %.1f ps, TNS %.0f ps, hold WNS %.1f ps" \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_slack "after repair"
 
 # Unit of a pin: the path of the kept module its cell lies in
 proc unit_of {pin} {

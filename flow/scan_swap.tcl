@@ -41,3 +41,30 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 utl::report "Scan: $swapped flops swapped, $kept kept in reset synchronizers ([join $synchronizers {, }])"
+
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of the gates it infers from register enables
+# low. Every gate must open in shift, so each SE pin joins scan_en, and a tie
+# cell left with no load goes.
+set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {
+    expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : ""}
+}] ?*]
+set tied_nets {}
+set joined 0
+foreach inst $gates {
+    set test_enable [$inst findITerm SE]
+    set tied [$test_enable getNet]
+    if {$tied eq $scan_enable} continue
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    if {$tied ne "NULL"} { dict set tied_nets $tied 1 }
+    incr joined
+}
+foreach net [dict keys $tied_nets] {
+    if {[llength [$net getBTerms]] > 0} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || ![string match TIE* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+    odb::dbInst_destroy [[lindex $iterms 0] getInst]
+    odb::dbNet_destroy $net
+}
+utl::report "Scan: test enables of $joined of [llength $gates] clock gates joined to scan_en"

@@ -460,6 +460,43 @@ def scan_chains(layout, masters):
     return f"{chain} chains, {len(chained)} flops, one clock each"
 
 
+def clock_gate_enables(layout, masters):
+    """Every clock gate's test enable reached from scan_en through buffers, not inverted."""
+    components = layout["components"]
+    loads = defaultdict(list)
+    outputs = {}
+    for net, connections in layout["nets"].items():
+        for owner, pin in connections:
+            if owner == "PIN":
+                continue
+            if masters[components[owner][0]]["pins"].get(pin) == "OUTPUT":
+                outputs[owner] = net
+            else:
+                loads[net].append((owner, pin))
+    start = next((net for net, connections in layout["nets"].items() if ("PIN", "scan_en") in connections), None)
+    if start is None:
+        raise Failure("scan_en drives no net")
+    enabled = set()
+    stack = [(start, False)]
+    seen = set()
+    while stack:
+        net, inverted = stack.pop()
+        if (net, inverted) in seen:
+            continue
+        seen.add((net, inverted))
+        for owner, pin in loads[net]:
+            master = components[owner][0]
+            if master.startswith("ICG") and pin == "SE" and not inverted:
+                enabled.add(owner)
+            elif re.match(r"(BUF|INV)", master) and owner in outputs:
+                stack.append((outputs[owner], inverted != master.startswith("INV")))
+    gates = {name for name, (master, *_) in components.items() if master.startswith("ICG")}
+    missing = sorted(gates - enabled)
+    if missing:
+        raise Failure(f"{len(missing)} of {len(gates)} clock gates have a test enable off scan_en, such as {missing[0]}")
+    return f"{len(gates)} clock gates open on scan_en"
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Hold a placed layout and the flow's settings to the floorplan and scan targets.")
@@ -490,6 +527,7 @@ def main():
     checks.run("pin sides", lambda: pin_sides(layout, arguments.pin_order))
     checks.run("routing layers", lambda: routing_layers(layout, settings))
     checks.run("scan chains", lambda: scan_chains(layout, masters))
+    checks.run("clock gate test enables", lambda: clock_gate_enables(layout, masters))
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0
 
