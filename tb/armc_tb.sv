@@ -262,8 +262,10 @@ module armc_tb;
     meta[0] = '1;
     $readmemh({folder, "/meta.hex"}, meta);
     count = int'(meta[0]);
-    if (meta[0] === '1 || count <= 0 || cus_loaded + count >= MAX_CUS)
+    if (meta[0] === '1 || count <= 0 || cus_loaded + count >= MAX_CUS) begin
       abort($sformatf("set %s: unreadable or oversized meta.hex", name));
+      return;
+    end
     first = cus_loaded;
 
     // sentinels show short files
