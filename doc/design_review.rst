@@ -130,7 +130,7 @@ Second review
      - serious
      - A slot is resident only when every lane reports that none of its words is
        queued and window fill's own pipeline is empty of it.
-     - ``test=slots``, ``test=workload`` (windows arriving just in time)
+     - ``test=slots`` (windows arriving just in time)
    * - S3
      - Configuration writes close together are lost, since the ring has no
        backpressure and each write waits for a handshake.
