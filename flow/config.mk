@@ -9,7 +9,12 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 # Registers and clock buffers come from the first Vt named (LVT).
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export FUNC_SDC = $(SDC_FILE)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
@@ -50,7 +55,24 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export SCAN_CHAINS = 16
 
+# CLOCK TREE
+# LVT buffers only, aiming at 60 ps on register clock pins at the slow corner,
+# which keeps them well inside the sign-off limit at the typical one. The SRAMs
+# leave the tree before it is built and join it again 80 ps early.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+                  -max_slew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SRAM_CLOCK_ADVANCE = 80
+export HOLD_SLACK_MARGIN = 10
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_FILLCELL_TCL = $(FLOW_DIR)/route_report.tcl
+
+# FINAL
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

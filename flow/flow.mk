@@ -4,9 +4,13 @@
 DESIGN ?= fassaite_armc
 FLOW_BUILD ?= build/flow
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/$(DESIGN)/base
-FLOORPLAN_INPUTS = flow/config.mk flow/pin_order.txt flow/dont_use.tcl flow/floorplan.tcl flow/pins.tcl \
-	flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/regions.tcl flow/floorplan_report.tcl
-PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/place.tcl flow/regions.tcl
+FLOORPLAN_INPUTS = flow/config.mk flow/rc.tcl flow/pin_order.txt flow/dont_use.tcl flow/floorplan.tcl \
+	flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/regions.tcl flow/floorplan_report.tcl
+PLACE_INPUTS = flow/config.mk flow/rc.tcl flow/scan_stitch.tcl flow/place.tcl flow/regions.tcl flow/report.tcl
+CTS_INPUTS = flow/config.mk flow/rc.tcl flow/clock_tree.tcl flow/post_cts.tcl flow/report.tcl
+ROUTE_INPUTS = flow/config.mk flow/rc.tcl flow/global_route.tcl flow/route_report.tcl flow/report.tcl
+FINAL_INPUTS = flow/config.mk flow/rc.tcl flow/final_report.tcl flow/report.tcl
+VIEWS_DIR = build/views
 
 # STAGE FINGERPRINTS
 # A stage's .sum file holds the hashes of its inputs and is rewritten only when
@@ -47,3 +51,61 @@ $(FLOW_BUILD)/place.sum: $(FLOW_RESULTS)/2_floorplan.def FORCE
 $(FLOW_RESULTS)/3_place.def: $(FLOW_BUILD)/place.sum $(FLOW_RESULTS)/2_floorplan.def
 	rm -f $@
 	$(PNR_FLOW) do-place
+
+# CLOCK TREE
+# One tree from the clk pin, the SRAMs hung on it early, then the port budgets
+# against the built tree, setup and hold repair at both corners.
+.PHONY: cts
+cts: $(FLOW_RESULTS)/4_cts.def
+
+$(FLOW_BUILD)/cts.sum: $(FLOW_RESULTS)/3_place.def FORCE
+	$(call fingerprint,$(FLOW_RESULTS)/3_place.def $(wildcard constraints/*.sdc) $(CTS_INPUTS),$(PNR_VERSION))
+
+$(FLOW_RESULTS)/4_cts.def: $(FLOW_BUILD)/cts.sum $(FLOW_RESULTS)/3_place.def
+	rm -f $@
+	$(PNR_FLOW) do-cts
+
+# ROUTING
+# Global route with the flow's repairs on its parasitics, detailed route with
+# the antenna check, and filler cells in every free site.
+.PHONY: route
+route: $(FLOW_RESULTS)/5_route.def
+
+$(FLOW_BUILD)/route.sum: $(FLOW_RESULTS)/4_cts.def FORCE
+	$(call fingerprint,$(FLOW_RESULTS)/4_cts.def $(wildcard constraints/*.sdc) $(ROUTE_INPUTS),$(PNR_VERSION))
+
+$(FLOW_RESULTS)/5_route.def: $(FLOW_BUILD)/route.sum $(FLOW_RESULTS)/4_cts.def
+	rm -f $@
+	$(PNR_FLOW) do-route
+
+# FINAL
+# Extraction and the final report, final DEF and netlist, and the GDS merged
+# with the cells' layouts.
+.PHONY: final
+final: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_BUILD)/final.sum: $(FLOW_RESULTS)/5_route.def FORCE
+	$(call fingerprint,$(FLOW_RESULTS)/5_route.def $(wildcard constraints/*.sdc) $(FINAL_INPUTS),$(PNR_VERSION))
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_BUILD)/final.sum $(FLOW_RESULTS)/5_route.def
+	rm -f $@ $(FLOW_RESULTS)/6_final.def
+	$(PNR_FLOW) do-final do-gds
+
+# VIEWS
+# Hand-off views of the routed block, one corner a session.
+.PHONY: views
+views: $(VIEWS_DIR)/$(DESIGN).lef
+
+$(FLOW_BUILD)/views.sum: $(FLOW_RESULTS)/6_final.gds FORCE
+	$(call fingerprint,$(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(wildcard constraints/*.sdc) flow/views.tcl,$(PNR_VERSION))
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(FLOW_BUILD)/views.sum $(FLOW_RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	rm -f $(VIEWS_DIR)/$(DESIGN)*
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	for corner in fast slow; do \
+		DESIGN_NAME=$(DESIGN) VIEW_CORNER=$$corner RESULTS_DIR=$(FLOW_RESULTS) VIEWS_DIR=$(VIEWS_DIR) \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FUNC_SDC=constraints/func.sdc \
+		$(PNR_RUN) flow/views.tcl > $(FLOW_BUILD)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(FLOW_BUILD)/views_$$corner.log; exit 1; }; \
+	done

@@ -1,11 +1,5 @@
 source [file join [file dirname [info script]] regions.tcl]
-set block [ord::get_db_block]
-
-proc report_slack {when} {
-    utl::report [format "Setup WNS %.1f ps, TNS %.0f ps, hold WNS %.1f ps %s" \
-        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-        [sta::time_sta_ui [sta::worst_slack_cmd min]] $when]
-}
+source [file join [file dirname [info script]] report.tcl]
 
 # SETUP REPAIR
 # Ideal clocks and placement parasitics; hold waits for the clock tree.
@@ -15,33 +9,9 @@ repair_timing_helper -setup
 detailed_placement
 estimate_parasitics -placement
 
-# CELLS AND UTILIZATION
-# Taps count toward utilization but not as placed cells.
-set core [$block getCoreArea]
-set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-set cells 0
-set cell_area 0.0
-set tap_area 0.0
-set macro_area 0.0
-set slvt 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } elseif {[string match TAPCELL* [$master getName]]} {
-        set tap_area [expr {$tap_area + $area}]
-    } else {
-        incr cells
-        set cell_area [expr {$cell_area + $area}]
-        if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
-    }
-}
-utl::report [format "Placed cells %d, cell area %.0f um2, utilization %.1f%%, SLVT %.1f%% of cells" \
-    $cells $cell_area [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}] [expr {100.0 * $slvt / $cells}]]
-
-# TIMING
-# Slow corner, placement parasitics, ideal clocks.
+# CELLS AND TIMING
+# Slow and fast corner, placement parasitics, ideal clocks.
+report_cells
 report_slack "after repair"
 
 # Unit of a pin: the path of the kept module its cell lies in
