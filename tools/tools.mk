@@ -22,7 +22,7 @@ SYNTH_UNITS := armc_expand armc_window_fill armc_cost_lane armc_sorter armc_resu
 synth: $(SYNTH_NETLIST)
 
 $(FLOW_BUILD)/synth.sum: FORCE
-	$(call fingerprint,$(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl,$(shell $(GATESYN) --version) $(RTL_FILES) $(SYNTH_UNITS) $(TOOL_THREADS))
+	$(call fingerprint,$(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl,$(shell $(GATESYN) --version) $(RTL_FILES) $(SYNTH_UNITS))
 
 $(SYNTH_NETLIST): $(FLOW_BUILD)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
