@@ -457,8 +457,11 @@ stages.
 Floorplan
 ---------
 
-The core is about 166 um wide (north edge) by 332 um high (west edge) at 63% starting
-utilization, cells and macros over the core. The west strip holds the port registers and
+The die is 170.10 um wide (north edge) by 340.20 um high (west edge). Synthesis gives
+97,647 cells of 15,924 um2 beside 19,404 um2 of macros, which fill 63% of the core at the
+start. A lane is about 14,600 cells, window fill 9,500, the sorter 10,600, expansion 2,500
+and result logic with the ring 2,200; clock gates inferred from register enables save
+about a fifth of the cells that enable multiplexers would take. The west strip holds the port registers and
 the three line-buffer macros. Two columns of three tiles hold lanes 0 and 1 at the top,
 the control centre and lane 2 in the middle, and lanes 3 and 4 at the bottom. A lane tile
 is its two window macros mirrored, even at MY and odd at R0, with their pin edges facing
