@@ -68,7 +68,8 @@
       "+test=reset_ring",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=straddle"
     ]
   },
   "spec": "doc/plan.rst",

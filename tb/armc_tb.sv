@@ -20,6 +20,7 @@ module armc_tb;
   localparam int  RESET_CYCLES = 8;
   localparam int  QUIET_CYCLES = 6;
   localparam int  REC_SPACING = 4;
+  localparam int  STRADDLE_CYCLES = 2;         // rec_ beats either side of an acceptance
   localparam int  WATCHDOG_CYCLES = 20000;
   localparam real RUN_LIMIT_NS = 400000.0;
 
@@ -414,6 +415,7 @@ module armc_tb;
   int     late_accepts;                       // same class, 1 to P-1 cycles late
   int     rec_on_accept;                      // last beat of a group in its acceptance cycle
   int     rec_after_accept;                   // a beat in the cycle after an acceptance
+  int     rec_straddles;                      // groups meeting across an acceptance
   int     credit_stalls;
   int     window_stalls;
   longint last_accept_edge;
@@ -519,6 +521,7 @@ module armc_tb;
     longint start;
     longint beat_edge;
     longint last;
+    longint first_edge;
     longint limit;
     longint base;
 
@@ -530,10 +533,12 @@ module armc_tb;
       start = max2(start, rec_plan_edge[$] + REC_SPACING);
 
     last = -1;
+    first_edge = -1;
     if (beats > 0) begin
       if (job_rec_mode[job] == REC_AIM && limit >= 0) begin
         last = max2(start + REC_SPACING * (beats - 1), limit - job_rec_offset[job]);
         beat_edge = last - REC_SPACING * (beats - 1);
+        first_edge = beat_edge;
         for (int i = 0; i < beats; i++) begin
           rec_plan_edge.push_back(beat_edge + REC_SPACING * i);
           rec_plan_beat.push_back(cu_rec_first[cu] + i);
@@ -541,6 +546,7 @@ module armc_tb;
         end
       end else begin
         beat_edge = start;
+        first_edge = start;
         for (int i = 0; i < beats; i++) begin
           if (i > 0)
             beat_edge += REC_SPACING + ((job_rec_mode[job] == REC_RANDOM) ? random_below(7) : 0);
@@ -569,6 +575,11 @@ module armc_tb;
       end
       default:        job_present_edge[job] = base;
     endcase
+    // groups that meet in the rec_ queue across the template cycles
+    if (job > 0 && job_rec_end[job - 1] == job_accept[job - 1] - STRADDLE_CYCLES &&
+        first_edge == job_accept[job - 1] + STRADDLE_CYCLES)
+      rec_straddles++;
+
     job_rec_end[job] = last;
     job_limit_edge[job] = limit;
     job_planned[job] = 1;
@@ -1524,6 +1535,28 @@ module armc_tb;
              rec_on_accept, rec_after_accept, line_partial[set]);
   endtask
 
+  // Flat class B CUs that tie on every cost, then pairs of CUs at one column:
+  // the first group ends just before its CU's acceptance and the second starts
+  // just after it, so the second CU's first beat, which rewrites the first
+  // CU's word, waits in the queue behind a partial word held up by the
+  // template cycles.
+  task automatic run_straddle();
+    int set;
+    int ties;
+    load_set("ties", ties);
+    load_set("straddle", set);
+    add_set(ties, PRESENT_EAGER, REC_EARLY);
+    for (int i = 0; i < set_size[set]; i++)
+      add_job(set_first[set] + i, PRESENT_EAGER, (i % 2 == 0) ? REC_AIM : REC_EARLY,
+              (i % 2 == 0) ? STRADDLE_CYCLES : 0);
+    start_traffic();
+    wait_drained();
+    if (rec_straddles < set_size[set] / 2)
+      fail($sformatf("only %0d of %0d rec_ group pairs met across an acceptance", rec_straddles,
+                     set_size[set] / 2));
+    $display("straddle: %0d rec_ group pairs met across an acceptance", rec_straddles);
+  endtask
+
   task automatic run_backpressure();
     int set;
     load_set("classes", set);
@@ -1924,6 +1957,7 @@ module armc_tb;
     late_accepts = 0;
     rec_on_accept = 0;
     rec_after_accept = 0;
+    rec_straddles = 0;
     credit_stalls = 0;
     window_stalls = 0;
     last_accept_edge = -1;
@@ -2003,6 +2037,7 @@ module armc_tb;
       "slots":        run_slots();
       "rows":         run_rows();
       "backpressure": run_backpressure();
+      "straddle":     run_straddle();
       "ring":         run_ring();
       "reset_core":   run_reset_core();
       "reset_ring":   run_reset_ring();
