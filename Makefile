@@ -17,6 +17,7 @@ test: model
 model:
 	$(PYTHON) -m pytest -q model
 	$(PYTHON) model/gen_cases.py --check
+	$(PYTHON) model/gen_extra.py --check
 
 # LAYOUT CHECKS
 early: $(FLOW_RESULTS)/3_place.def

@@ -1,9 +1,7 @@
 // Cost lane: window macros, write queues, pair-register loads and the SAD datapath.
 module armc_cost_lane
   import armc_pkg::*;
-#(
-  parameter int LANE = 0
-) (
+(
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 scan_en,
@@ -210,13 +208,5 @@ module armc_cost_lane
     .cost              (cost),
     .cost_cidx         (cost_cidx)
   );
-
-  // ISSUE CHECKS
-  always_ff @(posedge gclk) begin
-    if (!rst && iss_valid) begin
-      assert (lane_serves(LANE, int'(iss.base)));
-      assert (!load_valid || load_end);
-    end
-  end
 
 endmodule

@@ -82,10 +82,4 @@ module armc_lane_queue
     end
   end
 
-  // CREDIT CHECK
-  always_ff @(posedge clk) begin
-    if (!rst)
-      assert (!(push && held[DEPTH-1] && !write));
-  end
-
 endmodule

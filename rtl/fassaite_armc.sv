@@ -143,9 +143,7 @@ module fassaite_armc
   logic [LANES-1:0][5:0]            cost_cidx;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
-    armc_cost_lane #(
-      .LANE (i)
-    ) u_lane (
+    armc_cost_lane u_lane (
       .clk        (clk),
       .rst        (rst),
       .scan_en    (scan_en),
