@@ -1,0 +1,98 @@
+# OWN CHECKS
+# These use PNR_RUN and POPPY of tools/tools.mk and FLOW_RESULTS of
+# flow/flow.mk, so the top Makefile includes this file after both.
+# The stage checked: place, cts, route or final
+CHECK_STAGE ?= place
+CHECK_THREADS ?= 4
+CHECK_BUILD := build/checks
+CHECK_DIR = $(CHECK_BUILD)/$(CHECK_STAGE)
+CHECK_MODES ?= func shift
+CHECK_CORNERS ?= slow fast
+RESET_STAGES ?= rtl synth
+OWN_CHECKS := vt-share stage-balance dup-table clock-report scan-shift reset-sim
+
+CHECK_STAGE_FILE_place := 3_place
+CHECK_STAGE_FILE_cts := 4_cts
+CHECK_STAGE_FILE_route := 5_route
+CHECK_STAGE_FILE_final := 6_final
+CHECK_STAGES := place cts route final
+ifeq ($(filter $(CHECK_STAGE),$(CHECK_STAGES)),)
+$(error CHECK_STAGE must be one of $(CHECK_STAGES))
+endif
+
+# The simulator runs the scan and reset benches in four states.
+SIMULATE ?= $(POPPY) sim --threads $(CHECK_THREADS) --timescale 1ns/1ps
+
+# The checks run on the place-and-route tool with their own thread count.
+# They only read the flow's results: no check depends on a target of the flow,
+# so running one never redoes a layout stage.
+CHECK_PNR = $(subst -threads $(TOOL_THREADS),-threads $(CHECK_THREADS),$(PNR_RUN))
+CHECK_RUN = STAGE=$(CHECK_STAGE) CHECK_DIR=$(CHECK_DIR) FLOW_RESULTS=$(FLOW_RESULTS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_PNR)
+
+# Logs the whole output of a check, shows it, and keeps its exit status.
+# $(1) is the log's name, $(2) the command.
+define logged
+	@mkdir -p $(CHECK_DIR)
+	@$(2) > $(CHECK_DIR)/$(1).log 2>&1; status=$$?; cat $(CHECK_DIR)/$(1).log; exit $$status
+endef
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# VIEWS OF A LAYOUT STAGE
+# The stage's DEF and a netlist without physical cells, written from its
+# database for the simulations and the equivalence check.
+define stage_views
+$(CHECK_BUILD)/$(1)/$(DESIGN).v $(CHECK_BUILD)/$(1)/$(DESIGN).def &: $(FLOW_RESULTS)/$(CHECK_STAGE_FILE_$(1)).odb scripts/write_views.tcl
+	@mkdir -p $(CHECK_BUILD)/$(1)
+	STAGE=$(1) CHECK_DIR=$(CHECK_BUILD)/$(1) FLOW_RESULTS=$(FLOW_RESULTS) $$(CHECK_PNR) scripts/write_views.tcl \
+		> $(CHECK_BUILD)/$(1)/views.log 2>&1 || { tail -5 $(CHECK_BUILD)/$(1)/views.log; exit 1; }
+endef
+$(foreach stage,$(CHECK_STAGES),$(eval $(call stage_views,$(stage))))
+
+# SLVT SHARE
+# From the DEF written from the stage's database.
+vt-share: $(CHECK_DIR)/$(DESIGN).def
+	$(call logged,vt_share,$(PYTHON) scripts/vt_share.py $<)
+
+# TIMING TABLES
+stage-balance: $(FLOW_RESULTS)/$(CHECK_STAGE_FILE_$(CHECK_STAGE)).odb
+	$(call logged,stage_balance,$(CHECK_RUN) scripts/stage_balance.tcl)
+
+dup-table: $(FLOW_RESULTS)/$(CHECK_STAGE_FILE_$(CHECK_STAGE)).odb
+	$(call logged,dup_table,$(CHECK_RUN) scripts/dup_table.tcl)
+
+# One run for each mode and corner; every run is reported before the result.
+clock-report: $(FLOW_RESULTS)/$(CHECK_STAGE_FILE_$(CHECK_STAGE)).odb
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+		for corner in $(CHECK_CORNERS); do \
+			log=$(CHECK_DIR)/clock_report_$${mode}_$${corner}.log; \
+			MODE=$$mode CORNER=$$corner $(CHECK_RUN) scripts/clock_report.tcl > $$log 2>&1 || status=1; \
+			cat $$log; \
+		done; \
+	done; \
+	exit $$status
+
+# SIMULATIONS
+scan-shift: $(CHECK_DIR)/$(DESIGN).v
+	$(call logged,scan_shift_run,SIMULATE="$(SIMULATE)" PYTHON=$(PYTHON) scripts/scan_shift.sh $(CHECK_STAGE) $<)
+
+reset-sim:
+	@status=0; \
+	for stage in $(RESET_STAGES); do \
+		SIMULATE="$(SIMULATE)" PYTHON=$(PYTHON) scripts/reset_sim.sh $$stage || status=1; \
+	done; \
+	exit $$status
+
+# ALL
+# Every check runs, and the target fails if any of them failed.
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		echo "=== $$check"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL own checks:$$failed"; exit 1; fi; \
+	echo "PASS own checks"

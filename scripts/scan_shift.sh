@@ -1,0 +1,40 @@
+#!/bin/bash
+set -u -o pipefail
+
+stage=${1:?usage: scripts/scan_shift.sh STAGE [NETLIST]}
+netlist=${2:-build/checks/$stage/fassaite_armc.v}
+check_dir=build/checks/$stage
+models=build/checks/models/cells.v
+python=${PYTHON:-python3}
+if [ -z "${SIMULATE:-}" ]; then
+    echo "FAIL SIMULATE names no simulator (make scan-shift sets it)"
+    exit 1
+fi
+if [ ! -f "$netlist" ]; then
+    echo "FAIL no netlist $netlist"
+    exit 1
+fi
+mkdir -p "$check_dir" "$(dirname "$models")"
+
+# CELL MODELS
+if [ ! -f "$models" ] || [ scripts/cell_models.py -nt "$models" ]; then
+    $python scripts/cell_models.py "$models" || exit 1
+fi
+
+# CHAINS
+$python scripts/scan_chains.py "$netlist" "$check_dir/chains.svh" | tee "$check_dir/scan_chains.log"
+traced=$?
+
+# SHIFT
+printf '%s\n' "$models" tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv "$netlist" \
+    tb/scan/scan_shift_tb.sv > "$check_dir/scan_files.f"
+$SIMULATE -f "$check_dir/scan_files.f" +incdir+"$check_dir" --top scan_shift_tb --seed 1 \
+    > "$check_dir/scan_shift.log" 2>&1
+simulated=$?
+grep -E "^chain|SCAN|ERROR|rror:" "$check_dir/scan_shift.log"
+
+if [ $traced -ne 0 ] || [ $simulated -ne 0 ] || ! grep -q "^SCAN PASS" "$check_dir/scan_shift.log"; then
+    echo "FAIL scan shift of $netlist (log $check_dir/scan_shift.log)"
+    exit 1
+fi
+echo "PASS scan shift of $netlist"
