@@ -7,14 +7,19 @@ FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/$(DESIGN)/base
 FLOORPLAN_INPUTS = flow/config.mk flow/rc.tcl flow/pin_order.txt flow/dont_use.tcl flow/floorplan.tcl \
 	flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/regions.tcl flow/floorplan_report.tcl
 PLACE_INPUTS = flow/config.mk flow/rc.tcl flow/scan_stitch.tcl flow/place.tcl flow/regions.tcl flow/report.tcl
-CTS_INPUTS = flow/config.mk flow/rc.tcl flow/clock_tree.tcl flow/post_cts.tcl flow/report.tcl
+CTS_INPUTS = flow/config.mk flow/rc.tcl flow/clock_tree.tcl flow/post_cts.tcl flow/scan_order.tcl flow/report.tcl
 ROUTE_INPUTS = flow/config.mk flow/rc.tcl flow/global_route.tcl flow/route_report.tcl flow/report.tcl
 FINAL_INPUTS = flow/config.mk flow/rc.tcl flow/final_report.tcl flow/report.tcl
 VIEWS_DIR = build/views
+ECO_RESULTS = $(FLOW_BUILD)/results/asap7/$(DESIGN)/eco
+SIGNOFF_PARASITICS ?= build/signoff/timing/parasitics
+ECO_NETS ?=
 
 # STAGE FINGERPRINTS
 # A stage's .sum file holds the hashes of its inputs and is rewritten only when
 # they change, so a stage is redone for new content and never for a new date.
+# The .sum rule waits for the stage before, and the stage's own output depends
+# on its .sum alone.
 define fingerprint
 	@mkdir -p $(@D)
 	@{ sha256sum $(1); echo '$(2)'; } > $@.new
@@ -32,7 +37,7 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.def
 $(FLOW_BUILD)/floorplan.sum: $(SYNTH_NETLIST) FORCE
 	$(call fingerprint,$(SYNTH_NETLIST) $(wildcard constraints/*.sdc) $(FLOORPLAN_INPUTS),$(PNR_VERSION))
 
-$(FLOW_RESULTS)/2_floorplan.def: $(FLOW_BUILD)/floorplan.sum $(SYNTH_NETLIST)
+$(FLOW_RESULTS)/2_floorplan.def: $(FLOW_BUILD)/floorplan.sum
 	@mkdir -p $(FLOW_RESULTS)
 	rm -f $@ $(FLOW_RESULTS)/3_place.def
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
@@ -48,7 +53,7 @@ place: $(FLOW_RESULTS)/3_place.def
 $(FLOW_BUILD)/place.sum: $(FLOW_RESULTS)/2_floorplan.def FORCE
 	$(call fingerprint,$(FLOW_RESULTS)/2_floorplan.def $(PLACE_INPUTS),$(PNR_VERSION))
 
-$(FLOW_RESULTS)/3_place.def: $(FLOW_BUILD)/place.sum $(FLOW_RESULTS)/2_floorplan.def
+$(FLOW_RESULTS)/3_place.def: $(FLOW_BUILD)/place.sum
 	rm -f $@
 	$(PNR_FLOW) do-place
 
@@ -61,7 +66,7 @@ cts: $(FLOW_RESULTS)/4_cts.def
 $(FLOW_BUILD)/cts.sum: $(FLOW_RESULTS)/3_place.def FORCE
 	$(call fingerprint,$(FLOW_RESULTS)/3_place.def $(wildcard constraints/*.sdc) $(CTS_INPUTS),$(PNR_VERSION))
 
-$(FLOW_RESULTS)/4_cts.def: $(FLOW_BUILD)/cts.sum $(FLOW_RESULTS)/3_place.def
+$(FLOW_RESULTS)/4_cts.def: $(FLOW_BUILD)/cts.sum
 	rm -f $@
 	$(PNR_FLOW) do-cts
 
@@ -74,7 +79,7 @@ route: $(FLOW_RESULTS)/5_route.def
 $(FLOW_BUILD)/route.sum: $(FLOW_RESULTS)/4_cts.def FORCE
 	$(call fingerprint,$(FLOW_RESULTS)/4_cts.def $(wildcard constraints/*.sdc) $(ROUTE_INPUTS),$(PNR_VERSION))
 
-$(FLOW_RESULTS)/5_route.def: $(FLOW_BUILD)/route.sum $(FLOW_RESULTS)/4_cts.def
+$(FLOW_RESULTS)/5_route.def: $(FLOW_BUILD)/route.sum
 	rm -f $@
 	$(PNR_FLOW) do-route
 
@@ -87,7 +92,7 @@ final: $(FLOW_RESULTS)/6_final.gds
 $(FLOW_BUILD)/final.sum: $(FLOW_RESULTS)/5_route.def FORCE
 	$(call fingerprint,$(FLOW_RESULTS)/5_route.def $(wildcard constraints/*.sdc) $(FINAL_INPUTS),$(PNR_VERSION))
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_BUILD)/final.sum $(FLOW_RESULTS)/5_route.def
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_BUILD)/final.sum
 	rm -f $@ $(FLOW_RESULTS)/6_final.def
 	$(PNR_FLOW) do-final do-gds
 
@@ -99,7 +104,7 @@ views: $(VIEWS_DIR)/$(DESIGN).lef
 $(FLOW_BUILD)/views.sum: $(FLOW_RESULTS)/6_final.gds FORCE
 	$(call fingerprint,$(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(wildcard constraints/*.sdc) flow/views.tcl,$(PNR_VERSION))
 
-$(VIEWS_DIR)/$(DESIGN).lef: $(FLOW_BUILD)/views.sum $(FLOW_RESULTS)/6_final.gds
+$(VIEWS_DIR)/$(DESIGN).lef: $(FLOW_BUILD)/views.sum
 	@mkdir -p $(VIEWS_DIR)
 	rm -f $(VIEWS_DIR)/$(DESIGN)*
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
@@ -109,3 +114,22 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(FLOW_BUILD)/views.sum $(FLOW_RESULTS)/6_final.gds
 		$(PNR_RUN) flow/views.tcl > $(FLOW_BUILD)/views_$$corner.log 2>&1 \
 			|| { tail -20 $(FLOW_BUILD)/views_$$corner.log; exit 1; }; \
 	done
+
+# ECO
+# One repair round on the routed layout against sign-off's parasitics, where
+# they exist, rerouting only the nets it touched (and those of ECO_NETS). The
+# flow's final report and GDS merge then run in the variant eco.
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(FLOW_BUILD)/eco.sum: $(FLOW_RESULTS)/6_final.gds FORCE
+	$(call fingerprint,$(FLOW_RESULTS)/6_final.def flow/eco.tcl flow/report.tcl $(wildcard constraints/*.sdc) \
+		$(wildcard $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef) $(ECO_NETS),$(PNR_VERSION))
+
+$(ECO_RESULTS)/6_final.gds: $(FLOW_BUILD)/eco.sum
+	@mkdir -p $(ECO_RESULTS)
+	rm -f $@ $(ECO_RESULTS)/6_*
+	$(PNR_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+		ECO_FROM=$(abspath $(FLOW_RESULTS)) SIGNOFF_PARASITICS=$(abspath $(SIGNOFF_PARASITICS)) \
+		ECO_NETS=$(if $(ECO_NETS),$(abspath $(ECO_NETS)))
+	$(PNR_FLOW) FLOW_VARIANT=eco do-6_report do-gds

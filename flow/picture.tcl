@@ -8,7 +8,9 @@ foreach lef [concat [glob $platform/lef/asap7sc7p5t_28_{L,SL}_1x_*.lef] \
 }
 read_def $::env(DEF_FILE)
 
-# Cells and macros over the signal layers, without the supply grid
-save_image -resolution 0.25 \
+# Cells and macros over the signal layers, without the supply grid, at
+# IMAGE_RESOLUTION um a pixel
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Instances/Physical/* false} $::env(IMAGE_FILE)

@@ -77,68 +77,87 @@ proc arrival {pin} {
 set advance $::env(SRAM_CLOCK_ADVANCE)
 set buffer_cell BUFx12f_ASAP7_75t_L                  ;# the clock pin takes 25 fF
 set wire_cost 0.2                                    ;# ps per um from the tree's net to the pin
+set srams [lsearch -all -inline -not [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? $inst : ""}
+}] ""]
 set hung {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set property [odb::dbStringProperty_find $inst clock_net]
-    if {$property eq "NULL"} { error "clock tree: [$inst getName] has no recorded clock net" }
-    set root [$block findNet [$property getValue]]
-    if {$root eq "NULL"} { error "clock tree: net [$property getValue] of [$inst getName] is gone" }
 
-    lassign [tree_below $root 1] - sinks
-    if {![llength $sinks]} { error "clock tree: no register below [$root getName]" }
-    set mean [expr {[tcl::mathop::+ 0.0 {*}[lmap sink $sinks { arrival $sink }]] / [llength $sinks]}]
+# Two sweeps: a buffer hung later loads the nets of the earlier ones, which
+# the second sweep puts right.
+foreach sweep {1 2} {
+    foreach inst $srams {
+        set property [odb::dbStringProperty_find $inst clock_net]
+        if {$property eq "NULL"} { error "clock tree: [$inst getName] has no recorded clock net" }
+        set root [$block findNet [$property getValue]]
+        if {$root eq "NULL"} { error "clock tree: net [$property getValue] of [$inst getName] is gone" }
 
-    set pin [$inst findITerm clk]
-    lassign [centre [$pin getBBox]] pin_x pin_y
-    set candidates {}
-    lassign [tree_below $root 0] nets
-    dict for {net inverted} $nets {
-        set driver [driver_of $net]
-        if {$inverted || $driver eq ""} continue
-        lassign $driver driver x y
-        lappend candidates [list $net [arrival $driver] [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-    }
+        lassign [tree_below $root 1] - sinks
+        if {![llength $sinks]} { error "clock tree: no register below [$root getName]" }
+        set mean [expr {[tcl::mathop::+ 0.0 {*}[lmap sink $sinks { arrival $sink }]] / [llength $sinks]}]
 
-    # The buffer stands just outside the macro's pin edge.
-    set outward [expr {[$inst getOrient] eq "MY" ? 3.0 : -3.0}]
-    set delay 30.0
-    set chosen ""
-    for {set round 0} {$round < 3} {incr round} {
-        set target [expr {$mean - $advance - $delay}]
-        set best ""
-        foreach candidate $candidates {
-            lassign $candidate net time distance
-            set cost [expr {abs($time - $target) + $wire_cost * $distance}]
-            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost {*}$candidate] }
+        set pin [$inst findITerm clk]
+        lassign [centre [$pin getBBox]] pin_x pin_y
+        set candidates {}
+        lassign [tree_below $root 0] nets
+        dict for {net inverted} $nets {
+            set driver [driver_of $net]
+            if {$inverted || $driver eq ""} continue
+            if {[lsearch -exact [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] isBlock }] 1] >= 0} continue
+            lassign $driver driver x y
+            lappend candidates [list $net [arrival $driver] [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
         }
-        lassign $best - net time
-        if {$net eq $chosen} break
-        if {$chosen eq ""} {
-            $pin connect $net
-            set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [sta::db_to_sta_pin $pin] \
-                -location [list [expr {$pin_x + $outward}] $pin_y] -buffer_name sram_clock -net_name sram_clock]
-            if {![string match *dbInst* $buffer]} { set buffer [sta::sta_to_db_inst $buffer] }
-            set input [$buffer findITerm A]
+
+        if {$sweep == 1} {
+            set delay 30.0
+            set chosen ""
         } else {
-            $input disconnect
-            $input connect $net
+            set buffer [dict get $hung $inst buffer]
+            set input [$buffer findITerm A]
+            set chosen [$input getNet]
+            set delay [expr {[arrival [sta::db_to_sta_pin $pin]] - [arrival [lindex [driver_of $chosen] 0]]}]
         }
-        set chosen $net
-        estimate_parasitics -placement
-        set delay [expr {[arrival [sta::db_to_sta_pin $pin]] - $time}]
-        if {abs($mean - $advance - [arrival [sta::db_to_sta_pin $pin]]) <= 10.0} break
+        for {set round 0} {$round < 3} {incr round} {
+            set target [expr {$mean - $advance - $delay}]
+            set best ""
+            foreach candidate $candidates {
+                lassign $candidate net time distance
+                set cost [expr {abs($time - $target) + $wire_cost * $distance}]
+                if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost {*}$candidate] }
+            }
+            lassign $best - net time
+            if {$net eq $chosen} break
+            if {$chosen eq ""} {
+                # The buffer stands just outside the macro's pin edge.
+                set outward [expr {[$inst getOrient] eq "MY" ? 3.0 : -3.0}]
+                $pin connect $net
+                set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [sta::db_to_sta_pin $pin] \
+                    -location [list [expr {$pin_x + $outward}] $pin_y] -buffer_name sram_clock -net_name sram_clock]
+                if {![string match *dbInst* $buffer]} { set buffer [sta::sta_to_db_inst $buffer] }
+                set input [$buffer findITerm A]
+            } else {
+                $input disconnect
+                $input connect $net
+            }
+            set chosen $net
+            estimate_parasitics -placement
+            set delay [expr {[arrival [sta::db_to_sta_pin $pin]] - $time}]
+            if {abs($mean - $advance - [arrival [sta::db_to_sta_pin $pin]]) <= 10.0} break
+        }
+        dict set hung $inst [dict create buffer $buffer mean $mean count [llength $sinks]]
     }
-    $buffer setDoNotTouch 1
-    lappend hung [list $inst $mean [llength $sinks] $chosen]
 }
 
-foreach item $hung {
-    lassign $item inst mean count net
-    set early [expr {$mean - [arrival [sta::db_to_sta_pin [$inst findITerm clk]]]}]
+# Repair keeps its hands off the SRAM clock buffers.
+dict for {inst item} $hung {
+    [dict get $item buffer] setDoNotTouch 1
+    set early [expr {[dict get $item mean] - [arrival [sta::db_to_sta_pin [$inst findITerm clk]]]}]
+    set net [[[dict get $item buffer] findITerm A] getNet]
     utl::report [format "SRAM clock %-40s %5.1f ps ahead of %5d registers, from %s" \
-        [$inst getName] $early $count [$net getName]]
+        [$inst getName] $early [dict get $item count] [$net getName]]
 }
+
+
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # PORT BUDGETS
 # The port delays count from the mean register arrival, which exists only now.
