@@ -3,6 +3,7 @@ GATESYN := gatesyn
 LAYPNR := $(shell command -v laypnr)
 POPPY := poppy
 EQCHECK := eqcheck
+SIMULATE := tools/simulate.sh
 TOOL_THREADS ?= 8
 
 DESIGN ?= fassaite_armc
