@@ -2,11 +2,13 @@ DESIGN := fassaite_armc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 PYTHON ?= python3
 
-.PHONY: all test model early check-floorplan equivalence signoff clean
+.PHONY: all test model early check-floorplan signoff clean
 all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
+include tools/eqcheck.mk
 
 # TESTS
 # The command that CI and the README name: the locked limits, the design
@@ -27,8 +29,10 @@ check-floorplan: $(FLOW_RESULTS)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py $(SYNTH_NETLIST) $(FLOW_RESULTS)/3_place.def
 
 # SIGN-OFF
-signoff:
+# The whole sign-off on the final layout, then the project's own checks.
+signoff: final
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+	$(MAKE) own-checks CHECK_STAGE=final
 
 clean:
 	rm -rf build/*

@@ -1,5 +1,5 @@
 # OWN CHECKS
-# These use PNR_RUN and POPPY of tools/tools.mk and FLOW_RESULTS of
+# These use PNR_RUN and SIMULATE of tools/tools.mk and FLOW_RESULTS of
 # flow/flow.mk, so the top Makefile includes this file after both.
 # The stage checked: place, cts, route or final
 CHECK_STAGE ?= place
@@ -20,8 +20,8 @@ ifeq ($(filter $(CHECK_STAGE),$(CHECK_STAGES)),)
 $(error CHECK_STAGE must be one of $(CHECK_STAGES))
 endif
 
-# The simulator runs the scan and reset benches in four states.
-SIMULATE ?= $(POPPY) sim --threads $(CHECK_THREADS) --timescale 1ns/1ps
+# The simulator runs the scan and reset benches in four states, through
+# SIMULATE of tools/tools.mk.
 
 # The checks run on the place-and-route tool with their own thread count.
 # They only read the flow's results: no check depends on a target of the flow,

@@ -38,7 +38,7 @@ echo tb/reset/reset_tb.sv >> "$check_dir/reset_files.f"
 
 # SIMULATION
 # Every register starts unknown, so only the two resets can clear the outputs.
-$SIMULATE -f "$check_dir/reset_files.f" --top reset_tb --seed 1 > "$check_dir/reset_sim.log" 2>&1
+$SIMULATE "$check_dir/reset_files.f" reset_tb "" > "$check_dir/reset_sim.log" 2>&1
 simulated=$?
 grep -E "unknown|during reset|edges|RESET|ERROR|rror:" "$check_dir/reset_sim.log" | head -40
 

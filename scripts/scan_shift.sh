@@ -28,7 +28,7 @@ traced=$?
 # SHIFT
 printf '%s\n' "$models" tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv "$netlist" \
     tb/scan/scan_shift_tb.sv > "$check_dir/scan_files.f"
-$SIMULATE -f "$check_dir/scan_files.f" +incdir+"$check_dir" --top scan_shift_tb --seed 1 \
+$SIMULATE "$check_dir/scan_files.f" scan_shift_tb "$check_dir" \
     > "$check_dir/scan_shift.log" 2>&1
 simulated=$?
 grep -E "^chain|SCAN|ERROR|rror:" "$check_dir/scan_shift.log"
