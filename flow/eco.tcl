@@ -29,14 +29,18 @@ source $::env(FASTROUTE_TCL)
 # PARASITICS
 # Sign-off's own extraction for each corner where a run left it, else the
 # router's extraction rules.
+define_process_corner -ext_model_index 0 X
 set spef_dir $::env(SIGNOFF_PARASITICS)
 if {[file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]} {
     foreach {corner process} {slow SS fast FF} {
         read_spef -corner $corner $spef_dir/$process.spef
     }
 } else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $eco/6_0_routed.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $eco/6_0_routed.spef
+    }
 }
 report_slack "before the ECO"
 
@@ -125,7 +129,10 @@ check_placement
 write_db $eco/6_1_fill.odb
 write_sdc -no_timestamp $eco/6_1_fill.sdc
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $eco/6_0_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $eco/6_0_eco.spef
+}
 report_cells
 report_slack "after the ECO"

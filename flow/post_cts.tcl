@@ -37,7 +37,7 @@ proc tree_below {root through_gates} {
                     set polarity $inverted
                 }
             } elseif {[[$inst getMaster] isSequential] && !$inverted} {
-                lappend sinks [sta::db_to_sta_pin $iterm]
+                lappend sinks [timing_pin $iterm]
             }
             if {$next ne "NULL" && ![dict exists $nets $next]} {
                 dict set nets $next $polarity
@@ -56,10 +56,14 @@ proc centre {box} {
 # Driver of a net as a timing pin, with its place in um
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [list [sta::db_to_sta_pin $iterm] {*}[centre [[$iterm getInst] getBBox]]] }
+        if {[$iterm isOutputSignal]} { return [list [timing_pin $iterm] {*}[centre [[$iterm getInst] getBBox]]] }
     }
     foreach bterm [$net getBTerms] { return [list [get_ports [$bterm getName]] {*}[centre [$bterm getBBox]]] }
     return ""
+}
+
+proc timing_pin {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 proc arrival {pin} {
@@ -114,7 +118,7 @@ foreach sweep {1 2} {
             set buffer [dict get $hung $inst buffer]
             set input [$buffer findITerm A]
             set chosen [$input getNet]
-            set delay [expr {[arrival [sta::db_to_sta_pin $pin]] - [arrival [lindex [driver_of $chosen] 0]]}]
+            set delay [expr {[arrival [timing_pin $pin]] - [arrival [lindex [driver_of $chosen] 0]]}]
         }
         for {set round 0} {$round < 3} {incr round} {
             set target [expr {$mean - $advance - $delay}]
@@ -130,7 +134,7 @@ foreach sweep {1 2} {
                 # The buffer stands just outside the macro's pin edge.
                 set outward [expr {[$inst getOrient] eq "MY" ? 3.0 : -3.0}]
                 $pin connect $net
-                set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [sta::db_to_sta_pin $pin] \
+                set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [timing_pin $pin] \
                     -location [list [expr {$pin_x + $outward}] $pin_y] -buffer_name sram_clock -net_name sram_clock]
                 if {![string match *dbInst* $buffer]} { set buffer [sta::sta_to_db_inst $buffer] }
                 set input [$buffer findITerm A]
@@ -140,8 +144,8 @@ foreach sweep {1 2} {
             }
             set chosen $net
             estimate_parasitics -placement
-            set delay [expr {[arrival [sta::db_to_sta_pin $pin]] - $time}]
-            if {abs($mean - $advance - [arrival [sta::db_to_sta_pin $pin]]) <= 10.0} break
+            set delay [expr {[arrival [timing_pin $pin]] - $time}]
+            if {abs($mean - $advance - [arrival [timing_pin $pin]]) <= 10.0} break
         }
         dict set hung $inst [dict create buffer $buffer mean $mean count [llength $sinks]]
     }
@@ -150,7 +154,7 @@ foreach sweep {1 2} {
 # Repair keeps its hands off the SRAM clock buffers.
 dict for {inst item} $hung {
     [dict get $item buffer] setDoNotTouch 1
-    set early [expr {[dict get $item mean] - [arrival [sta::db_to_sta_pin [$inst findITerm clk]]]}]
+    set early [expr {[dict get $item mean] - [arrival [timing_pin [$inst findITerm clk]]]}]
     set net [[[dict get $item buffer] findITerm A] getNet]
     utl::report [format "SRAM clock %-40s %5.1f ps ahead of %5d registers, from %s" \
         [$inst getName] $early [dict get $item count] [$net getName]]
