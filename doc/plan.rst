@@ -224,17 +224,27 @@ Lane pipeline
 
 The nine samples of each line that a chunk needs are selected from the pair register
 in cycle ``u - 1``, which the loads allow because a chunk's lines are complete two cycles
-before its compute frame. A chunk computed in cycle ``u`` then passes four register
-stages:
+before its compute frame. Selection alone is a short path, so the horizontal
+interpolation starts in the same cycle and the five lane stages carry about the same
+logic. A chunk computed in cycle ``u`` passes these register stages:
 
-#. end of ``u``: horizontal interpolation. Of the nine samples of each line, starting at
-   ``s0 = 8 * chunk + d + 2`` (``d = dx`` above, ``dy`` left), ``h = 16*a + f*(a' - a)``
-   is formed for eight neighbouring pairs (``f = fx`` above, ``fy`` left).
+#. end of ``u - 1``: selection. Of the nine samples of each line, starting at
+   ``s0 = 8 * chunk + d + 2`` (``d = dx`` above, ``dy`` left), the eight neighbouring
+   pairs ``(a, a')`` are chosen. For each pair the difference ``a' - a`` and the partial
+   sum ``16*a + f[0]*(a' - a)`` are registered (``f = fx`` above, ``fy`` left).
+#. end of ``u``: horizontal interpolation, ``h = 16*a + f*(a' - a)``, completed by
+   adding the rows of ``f[3:1]`` to the partial sum.
 #. end of ``u + 1``: vertical interpolation and rounding,
    ``pred = (16*h0 + g*(h1 - h0) + 128) >> 8`` (``g = fy`` above, ``fx`` left).
 #. end of ``u + 2``: averaging with the previous cycle's pass 0 prediction in class B, and
    the absolute difference against the template; masked chunks give zero.
 #. end of ``u + 3``: adder tree of the eight differences and accumulation into the cost.
+
+The chunk controls that fan out over a stage (sample sources, shifts, fractions, weights,
+template block, mask and averaging) are registered in several copies, named with
+``_dup`` and an index. Each copy drives at most about 16 gate inputs, which leaves room
+for the inverters that synthesis adds under the limit of 24 loads. Every row of the
+fraction and weight products is cut in two, and each part has its own copy.
 
 The cost of a candidate is valid at the lane output in cycle ``u_last + 4``, one cycle
 long, with its candidate index. The lane's copy of the current template (16 above and 16
