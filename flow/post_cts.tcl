@@ -28,7 +28,7 @@ proc tree_below {root through_gates} {
             if {[regexp {^(BUF|HB)} $master]} {
                 set next [clock_output $inst]
                 set polarity $inverted
-            } elseif {[string match INV* $master]} {
+            } elseif {[regexp {^(INV|CKINV)} $master]} {
                 set next [clock_output $inst]
                 set polarity [expr {!$inverted}]
             } elseif {[string match ICG* $master]} {

@@ -9,10 +9,10 @@ proc chain_next {net {inverters 0}} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SI"} { return [list flop $inst $inverters] }
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV)} $master]} {
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    set found [chain_next [$output getNet] [expr {$inverters + [string match INV* $master]}]]
+                    set found [chain_next [$output getNet] [expr {$inverters + [regexp {^(INV|CKINV)} $master]}]]
                     if {$found ne ""} { return $found }
                 }
             }
@@ -82,7 +82,7 @@ set again 1
 while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+        if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
         set net NULL
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
