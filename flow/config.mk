@@ -27,13 +27,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* 
                                  *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 
 # FLOORPLAN
-# Synthesis with inferred clock gates gives 15,924 um2 of cells beside
-# 19,814 um2 of macros, so a core of 56,700 um2 holds them at 63%. Die
-# 170.10 x 340.20 um (west edge exactly twice the north edge), core inset by 4
-# rows (1.08 um) on every side: 167.94 x 338.04 um, 1,252 rows of 0.27 um,
-# 63.0% full at synthesis.
-export DIE_AREA = 0 0 170.10 340.20
-export CORE_AREA = 1.08 1.08 169.02 339.12
+# Synthesis gives 16,802 um2 of cells beside 19,814 um2 of macros, so a core
+# of 58,120 um2 holds them at 63%. Die 171.99 x 343.98 um (west edge exactly
+# twice the north edge), core inset by 4 rows (1.08 um) on every side:
+# 169.83 x 341.82 um, 1,266 rows of 0.27 um, 63.1% full at synthesis.
+export DIE_AREA = 0 0 171.99 343.98
+export CORE_AREA = 1.08 1.08 170.91 342.90
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export PIN_ORDER_FILE = $(FLOW_DIR)/pin_order.txt
