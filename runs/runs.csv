@@ -1,3 +1,7 @@
 run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,placed cells,utilization
 01_first_full_size,2026-12-24,1b26ea0 (RTL uncommitted 2d622a1a8b5f),placement,-121.8,-12073,6.5,0.0997,,20835,136518,68.5
 02_placed_by_unit,2026-12-24,17e5d2f (RTL uncommitted d52a2c7f9688),placement,-129.9,-11147,6.5,0.0986,,20452,130530,67.8
+03_gated_placement,2026-12-24,e68441d (RTL 439928f),placement,15.8,0,6.4,0.0989,,18588,103346,68.1
+04_clock_tree_route,2026-12-24,0161c55 (RTL 439928f),timing sign-off,16.4,0,5.5,0,0,20088,118929,70.7
+05_scan_order,2026-12-24,8c18718 (RTL d83d820),timing and layout sign-off,15.9,0,2.3,0,0,19475,110372,69.6
+06_lane_netlist,2026-12-24,152e3b5 (RTL 5d2f725),final,5.8,0,5.3,2,0,20464,115874,71.4
