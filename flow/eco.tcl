@@ -35,6 +35,7 @@ if {[file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]} {
     foreach {corner process} {slow SS fast FF} {
         read_spef -corner $corner $spef_dir/$process.spef
     }
+    utl::report "ECO: parasitics from $spef_dir"
 } else {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $eco/6_0_routed.spef
@@ -63,6 +64,8 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 global_route -start_incremental
+source [file join [file dirname [info script]] port_buffers.tcl]
+utl::report "ECO: [keep_port_buffers] port buffers put back"
 repair_design
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN)
 foreach inst [$block getInsts] {

@@ -2,9 +2,12 @@ source [file join [file dirname [info script]] regions.tcl]
 source [file join [file dirname [info script]] report.tcl]
 
 # SETUP REPAIR
-# Ideal clocks and placement parasitics; hold waits for the clock tree.
+# Ideal clocks and placement parasitics; hold waits for the clock tree. The
+# port buffers are put back where placement folded them into logic, and kept.
 report_slack "before repair"
 set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] port_buffers.tcl]
+utl::report "Port buffers put back: [keep_port_buffers]"
 repair_timing_helper -setup
 detailed_placement
 estimate_parasitics -placement
