@@ -56,5 +56,5 @@ hold WNS at FF (ps), flow          +5.3            +7.7
 Not checked
 -----------
 
-The flow's slack is on its own extraction. The sign-off groups on the grown
-outline are in the next section.
+The flow's slack is on its own extraction. The sign-off of the grown
+outline is in run 07.

@@ -5,3 +5,6 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 04_clock_tree_route,2026-12-24,0161c55 (RTL 439928f),timing sign-off,16.4,0,5.5,0,0,20088,118929,70.7
 05_scan_order,2026-12-24,8c18718 (RTL d83d820),timing and layout sign-off,15.9,0,2.3,0,0,19475,110372,69.6
 06_lane_netlist,2026-12-24,152e3b5 (RTL 5d2f725),final,5.8,0,5.3,2,0,20464,115874,71.4
+07_grown_outline,2026-12-24,01dc2d2 (RTL 5d2f725),timing and layout sign-off (electrical fails),11.0,0,7.8,0,0,20354,114719,69.6
+07_eco,2026-12-24,e7f5f59 (RTL 5d2f725),ECO on run 07 (slack and electrical pass),10.8,0,12.1,0,0,20467,116228,69.8
+08_port_buffers,2026-12-24,e7f5f59 (RTL 5d2f725),timing and layout sign-off,12.4,0,8.1,0,0,20536,116349,69.9
