@@ -9,22 +9,22 @@ macros.
 
 ![routed layout](runs/layout.png)
 
-Figures from run 06 (layout at commit 01dc2d2, RTL 5d2f725) and the bench at the same RTL.
-The whole sign-off run has not been made yet; the layout figures come from the flow's own
-reports and, where marked, from `signoff --only` groups on the run 05 layout.
+Figures from run 08 (layout at commit e7f5f59, RTL 5d2f725) and the bench at the same RTL.
+The whole sign-off run has not been made yet; setup, hold and clocks come from the
+`signoff --only` timing and layout groups on run 08, which passed.
 
 | target | limit | measured |
 |---|---|---|
 | uni 16x16 interval (`FIGURE uni16_interval`) | 52 cycles (256/5) | 52 |
 | uni 16x16 latency, max and min | at most 71, equal | 69 and 69 |
 | bench runs, coverage, mutants | all pass, 90%, 85% and 70% | 12 of 12, 99.9% lines, 29 of 30 and 19 of 20 |
-| clock | 709 ps at SS | setup WNS +5.8 ps (flow, SS), timing groups passed on run 05 |
-| hold at FF | 0 ps | +5.3 ps (flow) |
+| clock | 709 ps at SS | setup WNS +12.4 ps at SS (sign-off timing group) |
+| hold at FF | 0 ps | +8.1 ps (sign-off timing group) |
 | synthesized cells | under 110,000 on this machine | 102,683 |
-| placed cells, utilization | about 85,000 | 115,874, 71.4% after routing |
-| SLVT share | at most 28% | 14.5% (run 05) |
+| placed cells, utilization | about 85,000 | 116,349, 69.9% after routing |
+| SLVT share | at most 28% | 17.9% routed |
 | routing | no overflow, no router violation, M1 to M7 | 0 violations |
-| stage balance, copies | 70.9 ps spread, 24 loads | 54.7 ps and 18 loads in trial synthesis; not yet measured on run 06 |
+| stage balance, copies | 70.9 ps spread, 24 loads | 54.7 ps and 18 loads in trial synthesis; not yet measured on the routed run 08 |
 | static IR drop | 3% per rail | not yet measured |
 
 
@@ -40,11 +40,12 @@ Open, with the reason:
 
 - Not signed off. The whole `signoff run` (drc, lvs, power, ir, gatesim, equiv, rtl,
   crossings and the rest) has not been made on the routed layout; only the timing and
-  layout groups ran, on run 05. Those are the next work.
+  layout groups ran, on run 08, and passed. The flow's own grid analysis reads a 74 mV
+  worst drop, over 3% of 0.63 V, which only the sign-off's ir group can settle.
 - The stage balance and duplicate table were measured on run 05 (252.6 ps spread, 95
   copies over 24 loads, both failing); the RTL was rebalanced for run 06 and measures
   54.7 ps and 18 loads in trial synthesis, but the routed figures are not yet taken.
-- Placed cells (115,874) are well above the estimate of 85,000; see `runs/lane_choice.rst`.
+- Placed cells (116,349) are well above the estimate of 85,000; see `runs/lane_choice.rst`.
 - Two mutants survive that no input allowed by the specification can show: a ring request
   that drops after one ring cycle (the ring clock is about 14 times slower than the core
   clock, so the core always sees it) and a read of lane 1's even macro during reset (the
