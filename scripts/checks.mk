@@ -96,3 +96,21 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL own checks:$$failed"; exit 1; fi; \
 	echo "PASS own checks"
+
+# FAULT COPIES
+# These damage the stage's database and write it back in place, so they are
+# meant only for the copies in which sign-off plants the faults of the own
+# checks, and they refuse to run without FAULT_COPY=yes.
+FAULT_DATABASE = $(FLOW_RESULTS)/$(CHECK_STAGE_FILE_$(CHECK_STAGE)).odb
+FAULT_GUARD = @test "$(FAULT_COPY)" = yes || { echo "FAIL $@ writes $< in place: run it in a fault copy with FAULT_COPY=yes"; exit 1; }
+.PHONY: fault-slow-stage fault-overloaded-copy
+
+# Lane 0 stage 4 on the weakest twins of its cells, for stage-balance
+fault-slow-stage: $(FAULT_DATABASE)
+	$(FAULT_GUARD)
+	$(call logged,fault_slow_stage,DATABASE=$< $(CHECK_RUN) tests/faults/slow_stage.tcl)
+
+# One register copy driving the loads of a sibling too, for dup-table
+fault-overloaded-copy: $(FAULT_DATABASE)
+	$(FAULT_GUARD)
+	$(call logged,fault_overloaded_copy,DATABASE=$< $(CHECK_RUN) tests/faults/overloaded_copy.tcl)
