@@ -467,12 +467,13 @@ stages.
 Floorplan
 ---------
 
-The die is 170.10 um wide (north edge) by 340.20 um high (west edge). Synthesis gives
-97,647 cells of 15,924 um2 beside 19,404 um2 of macros, which fill 63% of the core at the
-start. A lane is about 14,600 cells, window fill 9,500, the sorter 10,600, expansion 2,500
-and result logic with the ring 2,200; clock gates inferred from register enables save
-about a fifth of the cells that enable multiplexers would take. The west strip holds the port registers and
-the three line-buffer macros. Two columns of three tiles hold lanes 0 and 1 at the top,
+The die is 171.99 um wide (north edge) by 343.98 um high (west edge), and the core is
+inset by four rows on every side. Synthesis gives 102,683 cells of 16,802 um2 beside
+19,405 um2 of macros, which fill 62% of the core at the start. A lane is about 15,500
+cells, window fill 9,600, the sorter 10,800, expansion 2,500 and result logic with the
+ring 2,200; clock gates inferred from register enables save about a fifth of the cells
+that enable multiplexers would take. The west strip holds the port registers and the
+three line-buffer macros. Two columns of three tiles hold lanes 0 and 1 at the top,
 the control centre and lane 2 in the middle, and lanes 3 and 4 at the bottom. A lane tile
 is its two window macros mirrored, even at MY and odd at R0, with their pin edges facing
 a channel of about 37 um that holds the lane's logic. The control centre holds expansion,
