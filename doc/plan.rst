@@ -240,6 +240,11 @@ logic. A chunk computed in cycle ``u`` passes these register stages:
    the absolute difference against the template; masked chunks give zero.
 #. end of ``u + 3``: adder tree of the eight differences and accumulation into the cost.
 
+After synthesis, selection and stage 1 are shorter than stages 2 to 4, and repair stops
+once a path meets the clock. Layout therefore holds stages 2 to 4 to 600 ps, so that every
+routed lane stage lies within 10% of the period (70.9 ps) of the others. Sign-off times
+these paths at the full period.
+
 The chunk controls that fan out over a stage (sample sources, shifts, fractions, weights,
 template block, mask and averaging) are registered in several copies, named with
 ``_dup`` and an index. Each copy drives at most about 16 gate inputs, which leaves room
@@ -480,3 +485,12 @@ a channel of about 37 um that holds the lane's logic. The control centre holds e
 the sorter, result logic and the edge macro, within one tile of every lane. Macros
 obstruct M1 to M4, so buses cross them on M5 to M7. Signal routing uses M1 to M7, and M8
 and M9 carry the power mesh, whose M9 straps are the block's supply pins.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5d2f725, on which the bench, coverage, mutants, the
+equivalence proofs and the whole sign-off run were made. From then on an RTL change needs
+a reason from a sign-off or own-check report, a review finding or a failing test, and its
+commit names that reason. Each such change is followed by the bench, coverage and mutants
+and a layout rebuilt from synthesis.
