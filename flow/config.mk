@@ -14,7 +14,6 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export FUNC_SDC = $(SDC_FILE)
-export FLOW_SDC = $(FLOW_DIR)/stage_targets.sdc
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_64x256.lef

@@ -18,7 +18,7 @@ read_db $routed/6_final.odb
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)

@@ -5,10 +5,10 @@ DESIGN ?= fassaite_armc
 FLOW_BUILD ?= build/flow
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/$(DESIGN)/base
 FLOORPLAN_INPUTS = flow/config.mk flow/rc.tcl flow/pin_order.txt flow/dont_use.tcl flow/floorplan.tcl \
-	flow/stage_targets.sdc flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/regions.tcl flow/floorplan_report.tcl
+	flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/regions.tcl flow/floorplan_report.tcl
 PLACE_INPUTS = flow/config.mk flow/rc.tcl flow/scan_stitch.tcl flow/place.tcl flow/port_buffers.tcl flow/regions.tcl \
 	flow/report.tcl
-CTS_INPUTS = flow/config.mk flow/stage_targets.sdc flow/rc.tcl flow/clock_tree.tcl flow/post_cts.tcl flow/scan_order.tcl flow/report.tcl
+CTS_INPUTS = flow/config.mk flow/rc.tcl flow/clock_tree.tcl flow/post_cts.tcl flow/scan_order.tcl flow/report.tcl
 ROUTE_INPUTS = flow/config.mk flow/rc.tcl flow/global_route.tcl flow/route_report.tcl flow/report.tcl
 FINAL_INPUTS = flow/config.mk flow/rc.tcl flow/final_report.tcl flow/report.tcl
 VIEWS_DIR = build/views
@@ -42,7 +42,7 @@ $(FLOW_RESULTS)/2_floorplan.def: $(FLOW_BUILD)/floorplan.sum
 	@mkdir -p $(FLOW_RESULTS)
 	rm -f $@ $(FLOW_RESULTS)/3_place.def
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
-	echo "source $(abspath flow/stage_targets.sdc)" > $(FLOW_RESULTS)/1_2_yosys.sdc
+	echo "source $(abspath $(SYNTH_SDC))" > $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(PNR_FLOW) do-1_synth do-floorplan
 
 # PLACEMENT
@@ -124,7 +124,7 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(FLOW_BUILD)/views.sum
 eco: $(ECO_RESULTS)/6_final.gds
 
 $(FLOW_BUILD)/eco.sum: $(FLOW_RESULTS)/6_final.gds FORCE
-	$(call fingerprint,$(FLOW_RESULTS)/6_final.def flow/eco.tcl flow/stage_targets.sdc flow/port_buffers.tcl flow/report.tcl $(wildcard constraints/*.sdc) \
+	$(call fingerprint,$(FLOW_RESULTS)/6_final.def flow/eco.tcl flow/port_buffers.tcl flow/report.tcl $(wildcard constraints/*.sdc) \
 		$(wildcard $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef) $(ECO_NETS),$(PNR_VERSION))
 
 $(ECO_RESULTS)/6_final.gds: $(FLOW_BUILD)/eco.sum

@@ -166,7 +166,7 @@ source [file join [file dirname [info script]] scan_order.tcl]
 # PORT BUDGETS
 # The port delays count from the mean register arrival, which exists only now.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_slack "after the tree"
