@@ -21,23 +21,26 @@ foreach cell [all_registers -cells] {
     set name [get_full_name $cell]
     if {![regexp {^g_lane\[(\d+)\][./]u_lane[./]u_datapath[./]([a-z_0-9]+)\[} $name -> lane register]} continue
     dict for {label names} $stage_ends {
-        if {$register in $names} { dict lappend registers $lane $label $cell }
+        if {$register in $names} { dict lappend registers [list $lane $label] $cell }
     }
 }
-set lanes [lsort -integer [dict keys $registers]]
+set lanes [lsort -integer -unique [lmap key [dict keys $registers] { lindex $key 0 }]]
 if {[llength $lanes] < 2} {
     error "datapath registers found in lanes {$lanes} only"
 }
 
 # WORST PATH OF EACH LANE STAGE
 set failures {}
+set counts {}
 set worst {}
 foreach lane $lanes {
     foreach label [dict keys $stage_ends] {
-        if {![dict exists $registers $lane $label]} {
+        set key [list $lane $label]
+        if {![dict exists $registers $key]} {
             error "lane $lane has no registers of $label ([dict get $stage_ends $label])"
         }
-        set ends [find_timing_paths -path_delay max -to [dict get $registers $lane $label] \
+        dict lappend counts $label [llength [dict get $registers $key]]
+        set ends [find_timing_paths -path_delay max -to [dict get $registers $key] \
                       -group_path_count 1 -endpoint_path_count 1]
         if {[llength $ends] == 0} {
             error "lane $lane $label: no timed path"
@@ -63,14 +66,18 @@ foreach lane $lanes {
 puts [format "stage balance, %s, %s corner, %s mode, period %.1f ps" $stage $corner $mode $period]
 set header [format "%-10s" stage]
 foreach lane $lanes { append header [format " %8s" "lane $lane"] }
-puts "$header    worst  worst path"
+puts "$header    worst  registers  worst path"
 set times {}
 dict for {label names} $stage_ends {
     set line [format "%-10s" $label]
     foreach lane $lanes { append line [format " %8.1f" [dict get $worst $lane $label]] }
     lassign [dict get $worst all $label] time lane start end
     lappend times $time
-    puts [format "%s %8.1f  lane %s %s -> %s" $line $time $lane $start $end]
+    set sizes [lsort -unique [dict get $counts $label]]
+    if {[llength $sizes] != 1} {
+        lappend failures "$label has [join [dict get $counts $label] {, }] registers in lanes $lanes"
+    }
+    puts [format "%s %8.1f  %9s  lane %s %s -> %s" $line $time [join $sizes /] $lane $start $end]
 }
 
 set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
