@@ -240,10 +240,9 @@ logic. A chunk computed in cycle ``u`` passes these register stages:
    the absolute difference against the template; masked chunks give zero.
 #. end of ``u + 3``: adder tree of the eight differences and accumulation into the cost.
 
-After synthesis, selection and stage 1 are shorter than stages 2 to 4, and repair stops
-once a path meets the clock. Layout therefore holds stages 2 to 4 to 600 ps, so that every
-routed lane stage lies within 10% of the period (70.9 ps) of the others. Sign-off times
-these paths at the full period.
+Synthesis and layout repair the paths that miss the clock, so on the routed layout every
+lane stage needs nearly the whole period, and the stages stay within 10% of the period of
+each other without stage targets of their own.
 
 The chunk controls that fan out over a stage (sample sources, shifts, fractions, weights,
 template block, mask and averaging) are registered in several copies, named with
