@@ -24,6 +24,10 @@ fi
 # CHAINS
 $python scripts/scan_chains.py "$netlist" "$check_dir/chains.svh" | tee "$check_dir/scan_chains.log"
 traced=$?
+if [ $traced -ne 0 ]; then
+    echo "FAIL scan chains of $netlist could not be traced, so no shift was simulated"
+    exit 1
+fi
 
 # SHIFT
 printf '%s\n' "$models" tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv "$netlist" \
@@ -33,7 +37,7 @@ $SIMULATE "$check_dir/scan_files.f" scan_shift_tb "$check_dir" \
 simulated=$?
 grep -E "^chain|SCAN|ERROR|rror:" "$check_dir/scan_shift.log"
 
-if [ $traced -ne 0 ] || [ $simulated -ne 0 ] || ! grep -q "^SCAN PASS" "$check_dir/scan_shift.log"; then
+if [ $simulated -ne 0 ] || ! grep -q "^SCAN PASS" "$check_dir/scan_shift.log"; then
     echo "FAIL scan shift of $netlist (log $check_dir/scan_shift.log)"
     exit 1
 fi
