@@ -9,42 +9,45 @@ macros.
 
 ![routed layout](runs/layout.png)
 
-Figures from run 08 (layout at commit e7f5f59, RTL 5d2f725) and the bench at the same RTL.
-The whole sign-off run has not been made yet; setup, hold and clocks come from the
-`signoff --only` timing and layout groups on run 08, which passed.
+Figures from run 11: the layout built at commit 03c2eda from RTL 5d2f725, the whole
+`signoff run` on it (SIGNOFF PASS) and the project's own checks under `make signoff`.
+The block is one level, so there is no flat timing of a hierarchy; its own timing at SS,
+TT and FF in both modes is the whole timing sign-off.
 
-| target | limit | measured |
+| target | limit | measured (run 11) |
 |---|---|---|
 | uni 16x16 interval (`FIGURE uni16_interval`) | 52 cycles (256/5) | 52 |
 | uni 16x16 latency, max and min | at most 71, equal | 69 and 69 |
-| bench runs, coverage, mutants | all pass, 90%, 85% and 70% | 12 of 12, 99.9% lines, 29 of 30 and 19 of 20 |
-| clock | 709 ps at SS | setup WNS +12.4 ps at SS (sign-off timing group) |
-| hold at FF | 0 ps | +8.1 ps (sign-off timing group) |
-| synthesized cells | under 110,000 on this machine | 102,683 |
-| placed cells, utilization | about 85,000 | 116,349, 69.9% after routing |
-| SLVT share | at most 28% | 17.9% routed |
-| routing | no overflow, no router violation, M1 to M7 | 0 violations |
-| stage balance, copies | 70.9 ps spread, 24 loads | 54.7 ps and 18 loads in trial synthesis; not yet measured on the routed run 08 |
-| static IR drop | 3% per rail | not yet measured |
-
+| bench runs, coverage, mutants | all pass, 90%, 85% and 70% | 12 of 12, 99.9% lines and 99.8% branches, 28 of 30 and 19 of 20 caught |
+| clock | 709 ps at SS | setup WNS +12.4 ps at SS |
+| hold | 0 ps at every corner | +8.1 ps at FF |
+| port registers from the mean clock arrival | 35.5 ps at SS | 31.5 ps |
+| clock path slew | 60 ps | 41.9 ps at TT |
+| synthesized cells | 170,000 planned, at most 255,000 | 102,683 |
+| placed cells, utilization | about 85,000 | 116,349, 69.9% |
+| SLVT share | at most 28% | 17.9% |
+| routing | no overflow, no router violation, M1 to M7 | 0 and 0 |
+| DRC, LVS, equivalence, RTL match, gate-level bench | clean | pass |
+| static IR drop | 3% per rail | 1.27% VDD, 1.14% VSS |
+| power at TT on the workload | | 148.3 mW |
+| lane stage balance | 70.9 ps spread | 8.7 ps (stages at 690 to 698 ps) |
+| duplicated broadcast flops | at most 24 loads | 881 copies, at most 19 |
+| clock skew and insertion at SS | | 52 ps between registers; insertion 181 to 341 ps, the early SRAM clocks included |
 
 ## Status
 
 Closed: the specification and interface documents, the reference and schedule models with
-their vectors, the whole RTL at five lanes, the self-checking testbench (twelve runs, every
-review finding covered), constraints for both modes, and the flow from synthesis to a
-routed GDS on the designed floorplan, with the project's own checks and an equivalence
-proof of the synthesized and final netlists.
+their vectors, the whole RTL at five lanes (frozen at 5d2f725, see the specification,
+section RTL freeze), the self-checking testbench, constraints for both modes, and the flow
+from synthesis to a routed and merged GDS on the designed floorplan with scan chains,
+clock tree and repair at both corners. The whole sign-off passes on that layout, and so do
+the own checks (SLVT share, stage balance, duplicate table, clock report, scan shift
+through all 17 chains, four-state reset simulation), each shown to fail on a bad input by
+a fault that sign-off plants. CI runs the flow through detailed routing and the routed
+sign-off groups.
 
 Open, with the reason:
 
-- Not signed off. The whole `signoff run` (drc, lvs, power, ir, gatesim, equiv, rtl,
-  crossings and the rest) has not been made on the routed layout; only the timing and
-  layout groups ran, on run 08, and passed. The flow's own grid analysis reads a 74 mV
-  worst drop, over 3% of 0.63 V, which only the sign-off's ir group can settle.
-- The stage balance and duplicate table were measured on run 05 (252.6 ps spread, 95
-  copies over 24 loads, both failing); the RTL was rebalanced for run 06 and measures
-  54.7 ps and 18 loads in trial synthesis, but the routed figures are not yet taken.
 - Placed cells (116,349) are well above the estimate of 85,000; see `runs/lane_choice.rst`.
 - Two mutants survive that no input allowed by the specification can show: a ring request
   that drops after one ring cycle (the ring clock is about 14 times slower than the core
@@ -53,7 +56,15 @@ Open, with the reason:
   selection tap in lane 2, has no better test yet.
 - The class B sustained rate of 104 cycles rests on the schedule model; the bench measures
   only the class B latency.
-- RTL freeze has not been declared.
+- The lane stages balance because repair brings each of them to the clock, not because
+  their logic is equal: selection and stage 1 meet the period with less repair than
+  stages 2 to 4 (`runs/09_whole_signoff.rst`).
+- The stage balance script timed one register a stage until run 10; the fault planted for
+  it slows a whole stage and could not have shown that error (`runs/10_stage_targets.rst`).
+- The port registers sit 31.5 ps from the mean clock arrival against 35.5 ps, a margin
+  that a later change to the tree can use up.
+- The SRAM macros have a typical view only, used at both corners, so every figure that
+  involves their timing or power is an estimate.
 
 
 ## Documents
@@ -80,7 +91,7 @@ machine's sign-off command `signoff`, which is the project's sign-off.
 | `make early check-floorplan equivalence` | early sign-off on the placed layout, the floorplan check, netlist against RTL |
 | `make own-checks` | the project's own checks (Vt share, stage balance, duplicate table, clocks, scan shift, reset simulation) |
 | `make views` | the hand-off views in `build/views/` |
-| `make signoff` | the whole sign-off run and the own checks |
+| `make signoff` | the layout from a clean checkout to GDS, the whole sign-off run and the own checks |
 
 `build/` is a link to a folder under `/var/cache` on the development machines; on a clean
 checkout it is an ordinary folder and everything is rebuilt from the committed files.
