@@ -43,8 +43,8 @@ from synthesis to a routed and merged GDS on the designed floorplan with scan ch
 clock tree and repair at both corners. The whole sign-off passes on that layout, and so do
 the own checks (SLVT share, stage balance, duplicate table, clock report, scan shift
 through all 17 chains, four-state reset simulation), each shown to fail on a bad input by
-a fault that sign-off plants. CI runs the flow through detailed routing and the routed
-sign-off groups.
+a fault that sign-off plants. CI runs the flow through detailed routing, the routed
+sign-off groups, the equivalence proof and the own checks.
 
 Open, with the reason:
 
@@ -56,9 +56,9 @@ Open, with the reason:
   selection tap in lane 2, has no better test yet.
 - The class B sustained rate of 104 cycles rests on the schedule model; the bench measures
   only the class B latency.
-- The lane stages balance because repair brings each of them to the clock, not because
-  their logic is equal: selection and stage 1 meet the period with less repair than
-  stages 2 to 4 (`runs/09_whole_signoff.rst`).
+- The lane stages balance because repair brings each of them to the clock. How much logic
+  each stage holds before repair differs, and the stage check, which reads the routed
+  layout, does not see that (`runs/09_whole_signoff.rst`).
 - The stage balance script timed one register a stage until run 10; the fault planted for
   it slows a whole stage and could not have shown that error (`runs/10_stage_targets.rst`).
 - The port registers sit 31.5 ps from the mean clock arrival against 35.5 ps, a margin
