@@ -77,8 +77,8 @@ def straddle_set(seed, pairs=9):
 # TIES
 # Flat pictures make all 64 costs equal, so the order is the candidate order
 # and a single sample read wrong in any lane moves a candidate to the front or
-# the back. Each level sets a different mix of sample bits, and both bases are
-# bi-predicted, so every lane runs both passes.
+# the back. Each level sets a different mix of sample bits. In the first CUs
+# both bases are bi-predicted, so every lane runs both passes.
 TIE_LEVELS = (
     # template, L0 window, L1 window, parsed index
     (1000, 0x1F0, 0x1F0, 0),
@@ -87,6 +87,12 @@ TIE_LEVELS = (
     (3, 0x155, 0x2AA, 63),
     (900, 0x0F0, 0x1D0, 0),
     (10, 0x3F5, 0x35F, 63),
+)
+
+UNI_TIE_LEVELS = (
+    # template, window, fx, fy
+    (1000, 0x1F4, 8, 12),
+    (1023, 0x2A4, 4, 15),
 )
 
 
@@ -108,6 +114,26 @@ def ties_set(seed):
             bases.append(model.Base(model.BI, vectors[0], vectors[1]))
         x8, y8 = gen_cases.random_position(chooser, 1, 1)
         cu = model.Cu(tuple(bases), x8=x8, y8=y8, wcode=1, hcode=1, av_a=1, av_l=1, index=index)
+        cases.add(gen_cases.contained_entry(chooser, cu, 3, current,
+                                            gen_cases.CTU * chooser.randrange(1, 30), (0, 0),
+                                            pictures=pictures))
+
+    # The lane with the horizontal axial candidates always has dy = 0, so its
+    # odd above line is weighted by fy alone, which the bi CUs leave at zero.
+    # These uni CUs give it a large fy, and fx keeps both taps of every pair
+    # weighted. The template lies above the window, so a sample that reads low
+    # anywhere in that lane raises a cost and moves a candidate to the back,
+    # away from candidate 63 of the last lane.
+    for level, window, fx, fy in UNI_TIE_LEVELS:
+        current = gen_cases.Picture(0, "flat", level=level)
+        pictures = {(b, lst): gen_cases.Picture(0, "flat", level=window)
+                    for b in (0, 1) for lst in (0, 1)}
+        bases = []
+        for direction in (model.L0_ONLY, model.L1_ONLY):
+            vector = (16 * chooser.randrange(-20, 20) + fx, 16 * chooser.randrange(-20, 20) + fy)
+            bases.append(model.Base(direction, vector, vector))
+        x8, y8 = gen_cases.random_position(chooser, 1, 1)
+        cu = model.Cu(tuple(bases), x8=x8, y8=y8, wcode=1, hcode=1, av_a=1, av_l=1, index=63)
         cases.add(gen_cases.contained_entry(chooser, cu, 3, current,
                                             gen_cases.CTU * chooser.randrange(1, 30), (0, 0),
                                             pictures=pictures))
