@@ -52,8 +52,11 @@ Not checked
 
 - The ``record`` group only wrote the figures in this run; later runs
   compare against them.
-- Three mutants survive, the same as before: the ring request held for one
-  ring cycle, a read of lane 1's even macro during reset, and a stuck AND bit
-  of one lane 2 selection tap.
+- Three mutants survived this run: the ring request held for one ring
+  cycle, a read of lane 1's even macro during reset, and a stuck AND bit of
+  one lane 2 selection tap. The tie set gained two CUs at ``3bd3323`` that
+  catch the third (mutants 29 of 30, coverage unchanged); bench, coverage,
+  mutants and the gate-level bench (24 of 24) passed again on that commit
+  with ``signoff --only``, while the other groups stand from this run.
 - The SRAM views are typical only, so their timing and power at SS and FF
   are estimates.

@@ -11,6 +11,8 @@ macros.
 
 Figures from run 11: the layout built at commit 03c2eda from RTL 5d2f725, the whole
 `signoff run` on it (SIGNOFF PASS) and the project's own checks under `make signoff`.
+The bench gained two CUs at 3bd3323, which caught one more mutant; bench, coverage,
+mutants and the gate-level bench were run again on it with `signoff --only`.
 The block is one level, so there is no flat timing of a hierarchy; its own timing at SS,
 TT and FF in both modes is the whole timing sign-off.
 
@@ -18,7 +20,7 @@ TT and FF in both modes is the whole timing sign-off.
 |---|---|---|
 | uni 16x16 interval (`FIGURE uni16_interval`) | 52 cycles (256/5) | 52 |
 | uni 16x16 latency, max and min | at most 71, equal | 69 and 69 |
-| bench runs, coverage, mutants | all pass, 90%, 85% and 70% | 12 of 12, 99.9% lines and 99.8% branches, 28 of 30 and 19 of 20 caught |
+| bench runs, coverage, mutants | all pass, 90%, 85% and 70% | 12 of 12, 99.9% lines and 99.8% branches, 29 of 30 and 19 of 20 caught (bench at 3bd3323) |
 | clock | 709 ps at SS | setup WNS +12.4 ps at SS |
 | hold | 0 ps at every corner | +8.1 ps at FF |
 | port registers from the mean clock arrival | 35.5 ps at SS | 31.5 ps |
@@ -52,8 +54,7 @@ Open, with the reason:
 - Two mutants survive that no input allowed by the specification can show: a ring request
   that drops after one ring cycle (the ring clock is about 14 times slower than the core
   clock, so the core always sees it) and a read of lane 1's even macro during reset (the
-  first candidate of every CU reads every line again). A third, a stuck AND bit of one
-  selection tap in lane 2, has no better test yet.
+  first candidate of every CU reads every line again).
 - The class B sustained rate of 104 cycles rests on the schedule model; the bench measures
   only the class B latency.
 - The lane stages balance because repair brings each of them to the clock. How much logic
