@@ -92,3 +92,12 @@ max = 20.99
 figure = "uni16_latency_spread"
 value = "bench_max_uni16_latency_max - bench_min_uni16_latency_min"
 max = 0
+
+# OUTLINE
+# Fixed at RTL freeze: the frozen netlist (16,802 um2 of cells, 19,814 um2 of
+# macros) at 62.5% to 63.5% starting utilization of a core inset 1.08 um on
+# every side, with the west edge twice the north edge.
+[[goal]]
+figure = "die_area_um2"
+min = 58769
+max = 59700
