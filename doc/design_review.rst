@@ -1,10 +1,12 @@
 fassaite-armc design review
 ===========================
 
-The plan was reviewed twice by engineers who had no part in it and worked from the
-requirements and the plan alone. Each row gives the failing case they showed, its
-severity, the fix now in the specification (or why there is none), and the test or run
-that covers it. A row stays open until that test or run exists and passes; the README
+The plan was reviewed twice against the requirements, with the requirements and the plan
+as the only inputs. Area and pin counts were checked against the floorplan, timing budgets
+across the boundary and the corners, the clock and power plans and the design's own
+hazards, each by working a concrete case through the plan. Each row gives the failing
+case that was shown, its severity, the fix now in the specification (or why there is
+none), and the test or run that covers it. A row stays open until that test or run exists and passes; the README
 lists the rows still open.
 
 First review

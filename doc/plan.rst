@@ -471,9 +471,14 @@ stages.
 Floorplan
 ---------
 
-The die is 171.99 um wide (north edge) by 343.98 um high (west edge), and the core is
-inset by four rows on every side. Synthesis gives 102,683 cells of 16,802 um2 beside
-19,405 um2 of macros, which fill 62% of the core at the start. A lane is about 15,500
+The die is 171.99 um wide (north edge) by 343.98 um high (west edge), 59,161 um2, and
+the core is inset by four rows (1.08 um) on every side, 169.83 um by 341.82 um. Synthesis
+gives 102,683 cells of 16,802 um2 beside 19,814 um2 of macros (13 macros of 16.72 um by
+84 um and one of 33.25 um by 46.8 um), which fill 63.1% of the core at the start. The
+outline is part of the specification's limits from RTL freeze on, as a die area of
+58,769 to 59,700 um2. Scan flops, the clock tree and repair bring the block to 116,349
+placed cells at 69.9% utilization at freeze (run 11), which is the corrected size of the
+block against the first estimate of 85,000 cells. A lane is about 15,500
 cells, window fill 9,600, the sorter 10,800, expansion 2,500 and result logic with the
 ring 2,200; clock gates inferred from register enables save about a fifth of the cells
 that enable multiplexers would take. The west strip holds the port registers and the

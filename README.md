@@ -19,7 +19,7 @@ TT and FF in both modes is the whole timing sign-off.
 | target | limit | measured (run 11) |
 |---|---|---|
 | uni 16x16 interval (`FIGURE uni16_interval`) | 52 cycles (256/5) | 52 |
-| uni 16x16 latency, max and min | at most 71, equal | 69 and 69 |
+| uni 16x16 latency, max and min | at most 72 (256/5 + 20), equal | 69 and 69 |
 | bench runs, coverage, mutants | all pass, 90%, 85% and 70% | 12 of 12, 99.9% lines and 99.8% branches, 29 of 30 and 19 of 20 caught (bench at 3bd3323) |
 | clock | 709 ps at SS | setup WNS +12.4 ps at SS |
 | hold | 0 ps at every corner | +8.1 ps at FF |
