@@ -8,7 +8,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # TESTS
 # The command that CI and the README name: the locked limits, the design

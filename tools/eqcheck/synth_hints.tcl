@@ -1,6 +1,6 @@
 # Run as: gatesyn tools/eqcheck/synth_hints.tcl, with the variables of
 # tools/synth.tcl and EQ_STAGES, EQ_HINTS. Stages and hints leave the netlist
-# as it was, which tools/eqcheck.mk checks.
+# as it was, which tools/equivalence.mk checks.
 
 rename synthesize synthesize_as_written
 proc synthesize {args} {
