@@ -140,6 +140,26 @@ def ties_set(seed):
     return cases
 
 
+# BI16
+# The class B counterpart of the uni16 set: 16x16 CUs whose bases are both
+# bi-predicted, so every lane runs both passes on every candidate.
+def bi16_set(seed):
+    chooser = random.Random(f"{seed}-bi16")
+    cases = gen_cases.CaseSet("bi16", seed, sustained=True, contained=True)
+    for n in range(40):
+        motion = (chooser.randrange(-60, 60), chooser.randrange(-40, 40))
+        current = gen_cases.Picture(chooser.randrange(1 << 20))
+        row_origin = gen_cases.CTU * chooser.randrange(1, 30)
+        clip_share = 0.35 if n % 5 == 4 else 0.0
+        bases = tuple(gen_cases.make_base(chooser, model.BI, motion, clip_share=clip_share, spread=0.1)
+                      for _ in range(2))
+        x8, y8 = gen_cases.random_position(chooser, 1, 1)
+        cu = model.Cu(bases, x8=x8, y8=y8, wcode=1, hcode=1, av_a=1, av_l=1,
+                      index=chooser.randrange(64))
+        cases.add(gen_cases.contained_entry(chooser, cu, 3, current, row_origin, motion))
+    return cases
+
+
 # FILES
 def write(cases, root, seed):
     folder = os.path.join(root, cases.name)
@@ -189,7 +209,7 @@ def main():
     parser.add_argument("--output", default=gen_cases.CASES, help="folder of the sets, tests/cases by default")
     parser.add_argument("--check", action="store_true", help="only check the written folders")
     arguments = parser.parse_args()
-    makers = (straddle_set, ties_set)
+    makers = (straddle_set, ties_set, bi16_set)
     if not arguments.check:
         for make in makers:
             cases = make(arguments.seed)
@@ -197,7 +217,7 @@ def main():
             write(cases, arguments.output, arguments.seed)
             print(f"{cases.name}: {len(cases.entries)} CUs, {len(cases.window_beats)} window beats, "
                   f"{len(cases.rec)} rec beats")
-    for name in ("straddle", "ties"):
+    for name in ("straddle", "ties", "bi16"):
         count = verify_folder(os.path.join(arguments.output, name))
         print(f"checked {name}: {count} CUs match the model from the files")
     return 0
