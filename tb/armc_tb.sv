@@ -209,6 +209,10 @@ module armc_tb;
     return !desc_bi(desc) && desc[164:162] == 3'd1 && desc[167:165] == 3'd1;
   endfunction
 
+  function automatic bit desc_bi16(input logic [199:0] desc);
+    return desc_bi(desc) && desc[164:162] == 3'd1 && desc[167:165] == 3'd1;
+  endfunction
+
   function automatic int desc_window_beats(input logic [199:0] desc);
     return (base_dir(desc, 0) == 2'd3 ? 24 : 12) + (base_dir(desc, 1) == 2'd3 ? 24 : 12);
   endfunction
@@ -223,6 +227,7 @@ module armc_tb;
   int           cu_rec_first [MAX_CUS];
   bit           cu_bi [MAX_CUS];
   bit           cu_uni16 [MAX_CUS];
+  bit           cu_bi16 [MAX_CUS];
   string        set_names [MAX_SETS];
   int           set_first [MAX_SETS];
   int           set_size [MAX_SETS];
@@ -290,6 +295,7 @@ module armc_tb;
       rec_total += cu_rec_beats(i);
       cu_bi[i] = desc_bi(cu_desc[i]);
       cu_uni16[i] = desc_uni16(cu_desc[i]);
+      cu_bi16[i] = desc_bi16(cu_desc[i]);
       if (cu_word[i][18] != cu_bi[i])
         abort($sformatf("set %s: CU %0d class flag disagrees with its descriptor", name, i - first));
       if (cu_word[i][19] != cu_uni16[i])
@@ -422,6 +428,9 @@ module armc_tb;
   int     uni16_interval_max;
   int     uni16_latency_max;
   int     uni16_latency_min;
+  int     bi16_interval_max;
+  int     bi16_latency_max;
+  int     bi16_latency_min;
   int     class_pairs [4];                    // U-U, U-B, B-U, B-B in acceptance order
 
   longint core_release_edge;
@@ -621,6 +630,12 @@ module armc_tb;
         if (latency < uni16_latency_min)
           uni16_latency_min = latency;
       end
+      if (cu_bi16[job_cu[job]]) begin
+        if (latency > bi16_latency_max)
+          bi16_latency_max = latency;
+        if (latency < bi16_latency_min)
+          bi16_latency_min = latency;
+      end
     end else if (latency < wanted) begin
       fail($sformatf("CU %0d result valid %0d cycles after acceptance, before the specified %0d",
                      job, latency, wanted));
@@ -641,6 +656,8 @@ module armc_tb;
       class_pairs[2 * cu_bi[job_cu[job - 1]] + cu_bi[cu]]++;
       if (cu_uni16[cu] && cu_uni16[job_cu[job - 1]] && job >= 6 && gap > uni16_interval_max)
         uni16_interval_max = gap;
+      if (cu_bi16[cu] && cu_bi16[job_cu[job - 1]] && job >= 6 && gap > bi16_interval_max)
+        bi16_interval_max = gap;
     end
 
     // The acceptance cycle is checked whenever every other condition of
@@ -1386,6 +1403,26 @@ module armc_tb;
       fail("no uni 16x16 latency was measured");
   endtask
 
+  // Same measurement as the workload on a class B stream, bound by two
+  // uni-predicted CU times.
+  task automatic run_bi16();
+    int set;
+    int bound;
+    load_set("bi16", set);
+    add_set(set, PRESENT_EAGER, REC_EARLY);
+    start_traffic();
+    wait_drained();
+    bound = 2 * ((256 + LANES - 1) / LANES);
+    if (bi16_interval_max < 0)
+      fail("no steady-state interval between bi 16x16 CUs was measured");
+    else if (bi16_interval_max > bound)
+      fail($sformatf("bi 16x16 CUs accepted every %0d cycles, more than %0d", bi16_interval_max, bound));
+    if (bi16_latency_max < 0)
+      fail("no bi 16x16 latency was measured");
+    else if (bi16_latency_max != bi16_latency_min)
+      fail($sformatf("bi 16x16 latency ranges from %0d to %0d cycles", bi16_latency_min, bi16_latency_max));
+  endtask
+
   task automatic run_classes();
     int set;
     int changes;
@@ -1964,6 +2001,9 @@ module armc_tb;
     uni16_interval_max = -1;
     uni16_latency_max = -1;
     uni16_latency_min = 1000000;
+    bi16_interval_max = -1;
+    bi16_latency_max = -1;
+    bi16_latency_min = 1000000;
     class_pairs = '{0, 0, 0, 0};
     foreach (inflight_history[i])
       inflight_history[i] = 0;
@@ -2033,6 +2073,7 @@ module armc_tb;
 
     case (test_name)
       "workload":     run_workload();
+      "bi16":         run_bi16();
       "classes":      run_classes();
       "slots":        run_slots();
       "rows":         run_rows();
@@ -2054,6 +2095,11 @@ module armc_tb;
     if (uni16_latency_max >= 0) begin
       $display("FIGURE uni16_latency_max %0d", uni16_latency_max);
       $display("FIGURE uni16_latency_min %0d", uni16_latency_min);
+    end
+    if (test_name == "bi16") begin
+      $display("FIGURE bi16_interval %0d", bi16_interval_max);
+      $display("FIGURE bi16_latency_max %0d", bi16_latency_max);
+      $display("FIGURE bi16_latency_min %0d", bi16_latency_min);
     end
     if (errors + protocol_errors == 0)
       $display("BENCH PASS");
