@@ -98,23 +98,43 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_BUILD)/final.sum
 	$(PNR_FLOW) do-final do-gds
 
 # VIEWS
-# Hand-off views of the routed block, one corner a session.
+# Hand-off views of the routed block. Each corner's session extracts the
+# parasitics and writes its timing model, each mode's session writes its
+# constraints, and a last session reads every view back. VIEWS_RUN names the
+# recorded run in the first line of the committed views.
+VIEWS_RUN = 12
+VIEWS_INPUTS = flow/views.tcl flow/views_sdc.tcl flow/views_check.tcl flow/pin_order.txt scripts/pin_summary.py
+VIEWS_ENV = DESIGN_NAME=$(DESIGN) RESULTS_DIR=$(FLOW_RESULTS) VIEWS_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
+
 .PHONY: views
-views: $(VIEWS_DIR)/$(DESIGN).lef
+views: $(VIEWS_DIR)/pins.txt
 
 $(FLOW_BUILD)/views.sum: $(FLOW_RESULTS)/6_final.gds FORCE
-	$(call fingerprint,$(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(wildcard constraints/*.sdc) flow/views.tcl,$(PNR_VERSION))
+	$(call fingerprint,$(addprefix $(FLOW_RESULTS)/6_final.,odb gds def v) $(wildcard constraints/*.sdc) \
+		$(VIEWS_INPUTS),$(PNR_VERSION) run $(VIEWS_RUN))
 
-$(VIEWS_DIR)/$(DESIGN).lef: $(FLOW_BUILD)/views.sum
+# The pin table is written last, once the views have been read back, so a
+# failed check leaves no target behind.
+$(VIEWS_DIR)/pins.txt: $(FLOW_BUILD)/views.sum
 	@mkdir -p $(VIEWS_DIR)
-	rm -f $(VIEWS_DIR)/$(DESIGN)*
+	rm -f $(VIEWS_DIR)/*
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
-	for corner in fast slow; do \
-		DESIGN_NAME=$(DESIGN) VIEW_CORNER=$$corner RESULTS_DIR=$(FLOW_RESULTS) VIEWS_DIR=$(VIEWS_DIR) \
-		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FUNC_SDC=constraints/func.sdc \
+	cp flow/pin_order.txt $(VIEWS_DIR)/$(DESIGN)_pin_order.txt
+	for corner in slow fast; do \
+		$(VIEWS_ENV) VIEW_CORNER=$$corner VIEWS_RUN=$(VIEWS_RUN) FUNC_SDC=constraints/func.sdc \
 		$(PNR_RUN) flow/views.tcl > $(FLOW_BUILD)/views_$$corner.log 2>&1 \
-			|| { tail -20 $(FLOW_BUILD)/views_$$corner.log; exit 1; }; \
+			|| { tail -20 $(FLOW_BUILD)/views_$$corner.log; echo "FAIL: views at the $$corner corner"; exit 1; }; \
 	done
+	for mode in func shift; do \
+		$(VIEWS_ENV) VIEW_MODE=$$mode MODE_SDC=constraints/$$mode.sdc \
+		$(PNR_RUN) flow/views_sdc.tcl > $(FLOW_BUILD)/views_$$mode.log 2>&1 \
+			|| { tail -20 $(FLOW_BUILD)/views_$$mode.log; echo "FAIL: constraints of mode $$mode"; exit 1; }; \
+	done
+	$(VIEWS_ENV) $(PNR_RUN) flow/views_check.tcl > $(FLOW_BUILD)/views_check.log 2>&1; \
+	status=$$?; grep '^ok: \|^FAIL: ' $(FLOW_BUILD)/views_check.log; \
+	if [ $$status -ne 0 ] || grep -q '^\[ERROR' $(FLOW_BUILD)/views_check.log; then \
+		echo "FAIL: views read back, see $(FLOW_BUILD)/views_check.log"; exit 1; fi
+	$(PYTHON) scripts/pin_summary.py $(VIEWS_DIR)/$(DESIGN).lef $@.new && mv $@.new $@
 
 # ECO
 # One repair round on the routed layout against sign-off's parasitics, where

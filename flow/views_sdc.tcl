@@ -1,0 +1,30 @@
+set design $::env(DESIGN_NAME)
+set mode $::env(VIEW_MODE)
+set views $::env(VIEWS_DIR)
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+
+# LIBRARIES
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+    foreach vt {LVT SLVT} {
+        foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${process}_nldm_*.lib*]] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+    read_liberty -corner $corner $lib_dir/fakeram7_64x256.lib
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+# PARASITICS
+# Both corners' extractions of the routed block, so that the port budgets
+# count from the register nearest the routed tree's mean arrival.
+foreach {corner suffix} {slow ss fast ff} {
+    read_spef -corner $corner $views/${design}_$suffix.spef
+}
+
+# CONSTRAINTS
+# The mode's own file against the built tree, driving cell included.
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+write_sdc $views/${design}_$mode.sdc
