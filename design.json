@@ -59,6 +59,7 @@
     ],
     "plusargs": [
       "+test=workload",
+      "+test=bi16",
       "+test=classes",
       "+test=slots",
       "+test=rows",
@@ -67,6 +68,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_sweep_ring",
+      "+test=reset_sweep_status",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=straddle"
