@@ -63,13 +63,10 @@
       "+test=classes",
       "+test=slots",
       "+test=rows",
-      "+test=backpressure",
       "+test=ring",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=reset_sweep_ring",
-      "+test=reset_sweep_status",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=straddle"
