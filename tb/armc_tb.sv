@@ -17,6 +17,8 @@ module armc_tb;
   localparam real RING_PHASE = 3.217;           // first ring edge, off the clk grid
   localparam real CONFIG_SETTLE = 300.0;        // write to dependent CU, ns
   localparam real STATUS_AGE = 300.0;
+  localparam real CORE_SWEEP_STEP = 5.3;        // one ring period at sixteen phases over 80 ns
+  localparam real RING_SWEEP_STEP = 10.6;       // sixteen ring edges, each at its own phase
   localparam int  RESET_CYCLES = 8;
   localparam int  QUIET_CYCLES = 6;
   localparam int  REC_SPACING = 4;
@@ -1736,11 +1738,204 @@ module armc_tb;
         abort($sformatf("the directed set has no CU for CONFIG %0d", value));
   endtask
 
+  // Either reset pin or both, from now, for the minimum length.
+  task automatic pulse_resets_now(input bit core, input bit ring);
+    if (core)
+      rst_n = 1'b0;
+    if (ring) begin
+      ring_rst_n = 1'b0;
+      ring_reset_start();
+    end
+    fork
+      begin
+        if (core) begin
+          #(RESET_CYCLES * period_ns);
+          rst_n = 1'b1;
+        end
+      end
+      begin
+        if (ring) begin
+          #(RESET_CYCLES * RING_PERIOD);
+          ring_rst_n = 1'b1;
+          ring_reset_end();
+        end
+      end
+    join
+  endtask
+
+  // Ring reset at sixteen points of a CONFIG write and its crossing. The
+  // reset acts on ring edges, so the points fall on eight consecutive edges,
+  // from the frame's third byte to a little more than one handshake round
+  // after its last, each time at another phase of the ring period. The
+  // second eight send the write three ring cycles later, so that it meets
+  // the handshake at another point of its round. Before the write the core
+  // holds neither the written nor the reset value, and the CU after the
+  // reset gives a different result under each of the four values.
+  task automatic config_ring_sweep(input int set);
+    int          by_config [4][$];
+    int          frame;
+    int          landed;
+    int          lost;
+    logic [1:0]  held;
+    logic [1:0]  written;
+    real         byte3_time;
+    real         target;
+    logic [15:0] value;
+    sort_directed(set, by_config);
+
+    landed = 0;
+    lost = 0;
+    for (int phase = 0; phase < 16; phase++) begin
+      held = 2'(phase % 3);
+      written = 2'((phase + 1) % 3);
+      ring_write(8'h01, {14'd0, held});
+      wait_until_ns(config_time + CONFIG_SETTLE);
+
+      repeat (3 * (phase / 8)) @(posedge ring_clk);
+      ring_send(8'h40, 8'h01, {6'd0, written}, 8'h00, 0, frame);
+      while (frame_start_edge[frame] < 0)
+        @(posedge ring_clk);
+      byte3_time = RING_PHASE + (frame_start_edge[frame] + 3) * RING_PERIOD;
+      target = clear_of_edges(byte3_time - 2.0 * RING_PERIOD + 0.37 + (RING_SWEEP_STEP - RING_PERIOD) * phase +
+                              RING_PERIOD * (phase % 8));
+      wait_until_ns(target);
+      if (config_value == written)
+        landed++;
+      pulse_resets_now(0, 1);
+      ring_wait(frame);
+      if (frame_lost[frame])
+        lost++;
+
+      ring_read(8'h01, value);
+      if (value !== 16'h0003)
+        fail($sformatf("CONFIG read %h after a ring reset %0.2f ns from byte 3 of a write of %0d, expected 0003",
+                       value, target - byte3_time, written));
+      if (config_value != 2'd3 || config_write_pending)
+        fail("bench: CONFIG not back to its reset value after the ring reset");
+      add_job(by_config[3][phase % by_config[3].size()], PRESENT_EAGER, REC_EARLY, 0);
+      start_traffic();
+      wait_drained();
+    end
+
+    // the crossing still carries a write
+    add_job(by_config[0][0], PRESENT_EAGER, REC_EARLY, 0);
+    start_traffic();
+    wait_drained();
+    quiet_status_check();
+    if (landed == 0 || landed == 16)
+      fail($sformatf("bench: the write landed before the ring reset at %0d of 16 points", landed));
+    $display("reset_ring: 16 ring resets across a CONFIG write, which landed before %0d of them, %0d replies lost",
+             landed, lost);
+  endtask
+
+  function automatic logic [15:0] status_now();
+    return {8'(delivered_since_reset), 6'd0, overflow_now == 2, slot_error_now};
+  endfunction
+
+  // STATUS around a reset at sixteen points after a result, while the new
+  // count crosses to the ring. Both error bits are set beforehand, again
+  // after every core reset. Every read until the snapshot has settled must
+  // be one of the listed states, taken in order, so an older snapshot never
+  // follows a newer one.
+  task automatic status_sweep(input int set, input bit core, input bit ring, input real step,
+                              ref int first_state [4]);
+    string       name;
+    string       listed;
+    logic [15:0] states [4];
+    logic [15:0] earlier;
+    int          state_count;
+    int          state;
+    int          reads;
+    int          first_errors;
+    real         target;
+    real         settled;
+    logic [15:0] value;
+    bit          found;
+    int          next_cu;
+    name = core ? (ring ? "core and ring" : "core") : "ring";
+    next_cu = 0;
+
+    for (int phase = 0; phase < 16; phase++) begin
+      first_errors = errors;
+
+      // error bits and a count
+      if (core || phase == 0) begin
+        overrun_rec_queue();
+        inject_job = job_count;
+        inject_after = 3;
+        inject_sent = 0;
+        inject_taken = 0;
+        add_job(set_first[set] + next_cu % set_size[set], PRESENT_EAGER, REC_EARLY, 0);
+        next_cu++;
+        start_traffic();
+        wait_drained();
+        if (!inject_taken)
+          fail("bench: the beat with a wrong slot field was never taken");
+        wait_until_ns($realtime + STATUS_AGE + 50.0);
+        ring_read(8'h02, value);
+        if (value !== status_now())
+          fail($sformatf("STATUS %h before the %s reset at point %0d, expected %h", value, name, phase,
+                         status_now()));
+      end
+      earlier = status_now();
+
+      // the next count crosses as the reset comes
+      add_job(set_first[set] + next_cu % set_size[set], PRESENT_EAGER, REC_EARLY, 0);
+      next_cu++;
+      start_traffic();
+      wait_drained();
+      target = clear_of_edges(result_time + 0.37 + step * phase);
+      if (target < $realtime)
+        fail("bench: the reset point has already passed");
+      state_count = 0;
+      if (ring)
+        states[state_count++] = 16'h0000;
+      states[state_count++] = earlier;
+      states[state_count++] = status_now();
+      if (core)
+        states[state_count++] = 16'h0000;
+      listed = "";
+      for (int i = 0; i < state_count; i++)
+        listed = {listed, $sformatf(" %h", states[i])};
+      wait_until_ns(target);
+      pulse_resets_now(core, ring);
+      settled = $realtime + STATUS_AGE + 50.0;
+
+      state = 0;
+      reads = 0;
+      do begin
+        ring_read(8'h02, value);
+        found = 0;
+        for (int i = state; i < state_count && !found; i++)
+          if (value === states[i]) begin
+            found = 1;
+            state = i;
+          end
+        if (!found)
+          fail($sformatf("STATUS %h after the %s reset at point %0d, expected one of%s from state %0d on",
+                         value, name, phase, listed, state));
+        if (reads == 0)
+          first_state[state]++;
+        reads++;
+      end while ($realtime < settled);
+      if (value !== states[state_count - 1])
+        fail($sformatf("STATUS %h %0.0f ns after the %s reset at point %0d, expected %h", value,
+                       $realtime - target, name, phase, states[state_count - 1]));
+      if (value !== status_now())
+        fail("bench: the last STATUS state disagrees with the bench's counts");
+      if (errors > first_errors)
+        $display("the errors above are from the %s reset at point %0d, %0.2f ns after the result",
+                 name, phase, target - result_time);
+    end
+  endtask
+
   task automatic run_reset_core();
     int held;
     int set;
     int directed;
+    int uni16;
     int by_config [4][$];
+    int first_state [4];
     int frame;
     load_set("config", set);
     load_set("bench_config", directed);
@@ -1787,12 +1982,21 @@ module armc_tb;
       fail($sformatf("first rec_ beat %0d cycles after release, not in the first allowed cycle",
                      first_rec_after_release - core_release_edge + 1));
     quiet_status_check();
+
+    // core reset across a STATUS transfer
+    load_set("uni16", uni16);
+    first_state = '{0, 0, 0, 0};
+    status_sweep(uni16, 1, 0, CORE_SWEEP_STEP, first_state);
+    $display("reset_core: first STATUS read after a core reset gave the count before the last result at %0d, the last count at %0d and zero at %0d of 16 points",
+             first_state[0], first_state[1], first_state[2]);
   endtask
 
   task automatic run_reset_ring();
     int          set;
     int          directed;
+    int          uni16;
     int          by_config [4][$];
+    int          first_state [4];
     int          frame;
     int          first_three;
     logic [15:0] value;
@@ -1842,12 +2046,23 @@ module armc_tb;
       fail($sformatf("CONFIG read %h after the second ring reset, expected 0003", value));
     wait_drained();
     quiet_status_check();
+
+    config_ring_sweep(set);
+
+    // ring reset across a STATUS transfer
+    load_set("uni16", uni16);
+    first_state = '{0, 0, 0, 0};
+    status_sweep(uni16, 0, 1, RING_SWEEP_STEP, first_state);
+    $display("reset_ring: first STATUS read after a ring reset gave zero at %0d, the count before the last result at %0d and the core's value at %0d of 16 points",
+             first_state[0], first_state[1], first_state[2]);
   endtask
 
   task automatic run_reset_both();
     int          set;
     int          directed;
+    int          uni16;
     int          by_config [4][$];
+    int          first_state [4];
     int          frame;
     real         target;
     real         hold_end;
@@ -1930,7 +2145,7 @@ module armc_tb;
       ring_send(8'h40, 8'h01, {6'd0, wanted}, 8'h00, 0, frame);
       while (frame_start_edge[frame] < 0)
         @(posedge ring_clk);
-      target = RING_PHASE + (frame_start_edge[frame] + 3) * RING_PERIOD + 0.37 + 5.3 * phase;
+      target = RING_PHASE + (frame_start_edge[frame] + 3) * RING_PERIOD + 0.37 + CORE_SWEEP_STEP * phase;
       wait_until_ns(clear_of_edges(target));
       rst_n = 1'b0;
       #(RESET_CYCLES * period_ns);
@@ -1943,223 +2158,13 @@ module armc_tb;
       wait_drained();
     end
     quiet_status_check();
-  endtask
 
-  // Either reset pin or both, from now, for the minimum length.
-  task automatic pulse_resets_now(input bit core, input bit ring);
-    if (core)
-      rst_n = 1'b0;
-    if (ring) begin
-      ring_rst_n = 1'b0;
-      ring_reset_start();
-    end
-    fork
-      begin
-        if (core) begin
-          #(RESET_CYCLES * period_ns);
-          rst_n = 1'b1;
-        end
-      end
-      begin
-        if (ring) begin
-          #(RESET_CYCLES * RING_PERIOD);
-          ring_rst_n = 1'b1;
-          ring_reset_end();
-        end
-      end
-    join
-  endtask
-
-  // Ring reset at sixteen points of a CONFIG write and its crossing. The
-  // reset acts on ring edges, so the points fall on eight consecutive edges,
-  // from the frame's third byte to a little more than one handshake round
-  // after its last, each time at another phase of the ring period. The
-  // second eight send the write three ring cycles later, so that it meets
-  // the handshake at another point of its round. Before the write the core
-  // holds neither the written nor the reset value, and the CU after the
-  // reset gives a different result under each of the four values.
-  task automatic run_reset_sweep_ring();
-    int          set;
-    int          by_config [4][$];
-    int          frame;
-    int          landed;
-    int          lost;
-    logic [1:0]  held;
-    logic [1:0]  written;
-    real         byte3_time;
-    real         target;
-    logic [15:0] value;
-    load_set("config", set);
-    sort_directed(set, by_config);
-
-    landed = 0;
-    lost = 0;
-    for (int phase = 0; phase < 16; phase++) begin
-      held = 2'(phase % 3);
-      written = 2'((phase + 1) % 3);
-      ring_write(8'h01, {14'd0, held});
-      wait_until_ns(config_time + CONFIG_SETTLE);
-
-      repeat (3 * (phase / 8)) @(posedge ring_clk);
-      ring_send(8'h40, 8'h01, {6'd0, written}, 8'h00, 0, frame);
-      while (frame_start_edge[frame] < 0)
-        @(posedge ring_clk);
-      byte3_time = RING_PHASE + (frame_start_edge[frame] + 3) * RING_PERIOD;
-      target = clear_of_edges(byte3_time - 2.0 * RING_PERIOD + 0.37 + 0.6 * phase + RING_PERIOD * (phase % 8));
-      wait_until_ns(target);
-      if (config_value == written)
-        landed++;
-      pulse_resets_now(0, 1);
-      ring_wait(frame);
-      if (frame_lost[frame])
-        lost++;
-
-      ring_read(8'h01, value);
-      if (value !== 16'h0003)
-        fail($sformatf("CONFIG read %h after a ring reset %0.2f ns from byte 3 of a write of %0d, expected 0003",
-                       value, target - byte3_time, written));
-      if (config_value != 2'd3 || config_write_pending)
-        fail("bench: CONFIG not back to its reset value after the ring reset");
-      add_job(by_config[3][phase % by_config[3].size()], PRESENT_EAGER, REC_EARLY, 0);
-      start_traffic();
-      wait_drained();
-    end
-
-    // the crossing still carries a write
-    add_job(by_config[0][0], PRESENT_EAGER, REC_EARLY, 0);
-    start_traffic();
-    wait_drained();
-    quiet_status_check();
-    if (landed == 0 || landed == 16)
-      fail($sformatf("bench: the write landed before the ring reset at %0d of 16 points", landed));
-    $display("reset_sweep_ring: 16 ring resets, the write landed before %0d of them, %0d replies lost",
-             landed, lost);
-  endtask
-
-  function automatic logic [15:0] status_now();
-    return {8'(delivered_since_reset), 6'd0, overflow_now == 2, slot_error_now};
-  endfunction
-
-  // STATUS around a reset at sixteen points after a result, while the new
-  // count crosses to the ring. Both error bits are set beforehand, again
-  // after every core reset. Every read until the snapshot has settled must
-  // be one of the listed states, taken in order, so an older snapshot never
-  // follows a newer one.
-  task automatic status_sweep(input int set, input bit core, input bit ring, input real step,
-                              ref int next_cu, ref int first_state [4]);
-    string       name;
-    string       listed;
-    logic [15:0] states [4];
-    logic [15:0] earlier;
-    int          state_count;
-    int          state;
-    int          reads;
-    int          first_errors;
-    real         target;
-    real         settled;
-    logic [15:0] value;
-    bit          found;
-    name = core ? (ring ? "core and ring" : "core") : "ring";
-
-    for (int phase = 0; phase < 16; phase++) begin
-      first_errors = errors;
-
-      // error bits and a count
-      if (core || phase == 0) begin
-        overrun_rec_queue();
-        inject_job = job_count;
-        inject_after = 3;
-        inject_sent = 0;
-        inject_taken = 0;
-        add_job(set_first[set] + next_cu % set_size[set], PRESENT_EAGER, REC_EARLY, 0);
-        next_cu++;
-        start_traffic();
-        wait_drained();
-        if (!inject_taken)
-          fail("bench: the beat with a wrong slot field was never taken");
-        wait_until_ns($realtime + STATUS_AGE + 50.0);
-        ring_read(8'h02, value);
-        if (value !== status_now())
-          fail($sformatf("STATUS %h before the %s reset at point %0d, expected %h", value, name, phase,
-                         status_now()));
-      end
-      earlier = status_now();
-
-      // the next count crosses as the reset comes
-      add_job(set_first[set] + next_cu % set_size[set], PRESENT_EAGER, REC_EARLY, 0);
-      next_cu++;
-      start_traffic();
-      wait_drained();
-      target = clear_of_edges(result_time + 0.37 + step * phase);
-      if (target < $realtime)
-        fail("bench: the reset point has already passed");
-      state_count = 0;
-      if (ring)
-        states[state_count++] = 16'h0000;
-      states[state_count++] = earlier;
-      states[state_count++] = status_now();
-      if (core)
-        states[state_count++] = 16'h0000;
-      listed = "";
-      for (int i = 0; i < state_count; i++)
-        listed = {listed, $sformatf(" %h", states[i])};
-      wait_until_ns(target);
-      pulse_resets_now(core, ring);
-      settled = $realtime + STATUS_AGE + 50.0;
-
-      state = 0;
-      reads = 0;
-      do begin
-        ring_read(8'h02, value);
-        found = 0;
-        for (int i = state; i < state_count && !found; i++)
-          if (value === states[i]) begin
-            found = 1;
-            state = i;
-          end
-        if (!found)
-          fail($sformatf("STATUS %h after the %s reset at point %0d, expected one of%s from state %0d on",
-                         value, name, phase, listed, state));
-        if (reads == 0)
-          first_state[state]++;
-        reads++;
-      end while ($realtime < settled);
-      if (value !== states[state_count - 1])
-        fail($sformatf("STATUS %h %0.0f ns after the %s reset at point %0d, expected %h", value,
-                       $realtime - target, name, phase, states[state_count - 1]));
-      if (value !== status_now())
-        fail("bench: the last STATUS state disagrees with the bench's counts");
-      if (errors > first_errors)
-        $display("reset_sweep_status: the errors above are from the %s reset at point %0d, %0.2f ns after the result",
-                 name, phase, target - result_time);
-    end
-  endtask
-
-  // The core reset acts on clk edges, so its points are 5.3 ns apart and
-  // cover one ring period at sixteen phases over about 80 ns. A ring reset
-  // acts on ring edges, so its points are a ring period and 0.6 ns apart.
-  task automatic run_reset_sweep_status();
-    int set;
-    int next_cu;
-    int first_state [4];
-    load_set("uni16", set);
-    next_cu = 0;
-
+    // both resets across a STATUS transfer
+    load_set("uni16", uni16);
     first_state = '{0, 0, 0, 0};
-    status_sweep(set, 1, 0, 5.3, next_cu, first_state);
-    $display("reset_sweep_status: first read after a core reset gave the count before the last result at %0d, the last count at %0d and zero at %0d of 16 points",
-             first_state[0], first_state[1], first_state[2]);
-
-    first_state = '{0, 0, 0, 0};
-    status_sweep(set, 0, 1, RING_PERIOD + 0.6, next_cu, first_state);
-    $display("reset_sweep_status: first read after a ring reset gave zero at %0d, an older count at %0d and the core's value at %0d of 16 points",
-             first_state[0], first_state[1], first_state[2]);
-
-    first_state = '{0, 0, 0, 0};
-    status_sweep(set, 1, 1, RING_PERIOD + 0.6, next_cu, first_state);
-    $display("reset_sweep_status: first read after both resets gave zero at %0d and a count from before at %0d of 16 points",
+    status_sweep(uni16, 1, 1, RING_SWEEP_STEP, first_state);
+    $display("reset_both: first STATUS read after both resets gave zero at %0d and a count from before at %0d of 16 points",
              first_state[0], first_state[1] + first_state[2]);
-    quiet_status_check();
   endtask
 
   task automatic run_random();
@@ -2299,17 +2304,17 @@ module armc_tb;
     case (test_name)
       "workload":     run_workload();
       "bi16":         run_bi16();
-      "classes":      run_classes();
+      "classes":      begin
+        run_classes();
+        run_backpressure();
+      end
       "slots":        run_slots();
       "rows":         run_rows();
-      "backpressure": run_backpressure();
       "straddle":     run_straddle();
       "ring":         run_ring();
       "reset_core":   run_reset_core();
       "reset_ring":   run_reset_ring();
       "reset_both":   run_reset_both();
-      "reset_sweep_ring":   run_reset_sweep_ring();
-      "reset_sweep_status": run_reset_sweep_status();
       "random":       run_random();
       default:        abort($sformatf("unknown test '%s'", test_name));
     endcase
