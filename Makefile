@@ -2,6 +2,10 @@ DESIGN := fassaite_armc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 PYTHON ?= python3
 
+# The recorded run whose routed database made the committed generated files
+# (runs/dup_table.txt and the views); raised with each recorded run.
+RUN_NAME ?= 12
+
 .PHONY: all test model early check-floorplan signoff clean
 all: place
 
@@ -29,10 +33,15 @@ check-floorplan: $(FLOW_RESULTS)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py $(SYNTH_NETLIST) $(FLOW_RESULTS)/3_place.def
 
 # SIGN-OFF
-# The whole sign-off on the final layout, then the project's own checks.
-signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
-	$(MAKE) own-checks CHECK_STAGE=final
+# The views, the whole sign-off on the final layout, then the project's own
+# checks, which run even when sign-off fails. The duplicate table of the final
+# layout is copied into runs/, where it is committed after a recorded run.
+signoff: final views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final || status=1; \
+	cp $(CHECK_BUILD)/final/dup_table.txt runs/dup_table.txt || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -100,9 +100,9 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_BUILD)/final.sum
 # VIEWS
 # Hand-off views of the routed block. Each corner's session extracts the
 # parasitics and writes its timing model, each mode's session writes its
-# constraints, and a last session reads every view back. VIEWS_RUN names the
+# constraints, and a last session reads every view back. VIEWS_RUN, the RUN_NAME of the top Makefile, names the
 # recorded run in the first line of the committed views.
-VIEWS_RUN = 12
+VIEWS_RUN = $(RUN_NAME)
 VIEWS_INPUTS = flow/views.tcl flow/views_sdc.tcl flow/views_check.tcl flow/pin_order.txt scripts/pin_summary.py
 VIEWS_ENV = DESIGN_NAME=$(DESIGN) RESULTS_DIR=$(FLOW_RESULTS) VIEWS_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
 

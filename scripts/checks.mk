@@ -59,8 +59,10 @@ vt-share: $(CHECK_DIR)/$(DESIGN).def
 stage-balance: $(FLOW_RESULTS)/$(CHECK_STAGE_FILE_$(CHECK_STAGE)).odb
 	$(call logged,stage_balance,$(CHECK_RUN) scripts/stage_balance.tcl)
 
+# The table goes to dup_table.txt beside the log; make signoff commits the
+# final stage's as runs/dup_table.txt.
 dup-table: $(FLOW_RESULTS)/$(CHECK_STAGE_FILE_$(CHECK_STAGE)).odb
-	$(call logged,dup_table,$(CHECK_RUN) scripts/dup_table.tcl)
+	$(call logged,dup_table,TABLE_FILE=$(CHECK_DIR)/dup_table.txt RUN_NAME=$(RUN_NAME) $(CHECK_RUN) scripts/dup_table.tcl)
 
 # One run for each mode and corner; every run is reported before the result.
 clock-report: $(FLOW_RESULTS)/$(CHECK_STAGE_FILE_$(CHECK_STAGE)).odb
@@ -103,12 +105,17 @@ own-checks:
 # checks, and they refuse to run without FAULT_COPY=yes.
 FAULT_DATABASE = $(FLOW_RESULTS)/$(CHECK_STAGE_FILE_$(CHECK_STAGE)).odb
 FAULT_GUARD = @test "$(FAULT_COPY)" = yes || { echo "FAIL $@ writes $< in place: run it in a fault copy with FAULT_COPY=yes"; exit 1; }
-.PHONY: fault-slow-stage fault-overloaded-copy
+.PHONY: fault-slow-stage fault-slow-register fault-overloaded-copy
 
 # Lane 0 stage 4 on the weakest twins of its cells, for stage-balance
 fault-slow-stage: $(FAULT_DATABASE)
 	$(FAULT_GUARD)
 	$(call logged,fault_slow_stage,DATABASE=$< $(CHECK_RUN) tests/faults/slow_stage.tcl)
+
+# Three delay buffers ahead of one register of lane 1 stage 2, for stage-balance
+fault-slow-register: $(FAULT_DATABASE)
+	$(FAULT_GUARD)
+	$(call logged,fault_slow_register,DATABASE=$< $(CHECK_RUN) tests/faults/slow_register.tcl)
 
 # One register copy driving the loads of a sibling too, for dup-table
 fault-overloaded-copy: $(FAULT_DATABASE)
