@@ -54,6 +54,19 @@ what = "unread_input"
 names = ["desc_data[176]", "desc_data[177]", "desc_data[178]", "desc_data[179]", "desc_data[180]", "desc_data[181]", "desc_data[182]", "desc_data[183]", "desc_data[184]", "desc_data[185]", "desc_data[186]", "desc_data[187]", "desc_data[188]", "desc_data[189]", "desc_data[190]", "desc_data[191]", "desc_data[192]", "desc_data[193]", "desc_data[194]", "desc_data[195]", "desc_data[196]", "desc_data[197]", "desc_data[198]", "desc_data[199]", "win_data[250]", "win_data[251]", "win_data[252]", "win_data[253]", "win_data[254]", "win_data[255]", "rec_data[139]", "rec_data[140]", "rec_data[141]", "rec_data[142]", "rec_data[143]", "rec_data[144]", "rec_data[145]", "rec_data[146]", "rec_data[147]", "rec_data[148]", "rec_data[149]", "rec_data[150]", "rec_data[151]", "rec_data[152]", "rec_data[153]", "rec_data[154]", "rec_data[155]", "rec_data[156]", "rec_data[157]", "rec_data[158]", "rec_data[159]"]
 reason = "reserved fields of the descriptor, window beat and reconstructed edge beat, which the partition drives to zero"
 
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/fassaite_armc.lef"
+built = "build/views/fassaite_armc.lef"
+
+[[rebuilt]]
+committed = "views/fassaite_armc_ss.lib"
+built = "build/views/fassaite_armc_ss.lib"
+
+[[rebuilt]]
+committed = "views/fassaite_armc_ff.lib"
+built = "build/views/fassaite_armc_ff.lib"
+
 # FAULTS OF THE OWN CHECKS
 # Each own check of make signoff is shown to fail on one bad input.
 [[fault]]
@@ -66,6 +79,13 @@ needs = ["build/flow/results/asap7/fassaite_armc/base/6_final.odb"]
 [[fault]]
 name = "slow_stage"
 build = "make fault-slow-stage CHECK_STAGE=final FAULT_COPY=yes"
+command = "make stage-balance CHECK_STAGE=final"
+says = "FAIL stage spread"
+needs = ["build/flow/results/asap7/fassaite_armc/base/6_final.odb"]
+
+[[fault]]
+name = "slow_register"
+build = "make fault-slow-register CHECK_STAGE=final FAULT_COPY=yes"
 command = "make stage-balance CHECK_STAGE=final"
 says = "FAIL stage spread"
 needs = ["build/flow/results/asap7/fassaite_armc/base/6_final.odb"]
