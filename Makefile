@@ -33,12 +33,15 @@ check-floorplan: $(FLOW_RESULTS)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py $(SYNTH_NETLIST) $(FLOW_RESULTS)/3_place.def
 
 # SIGN-OFF
+# SIGNOFF_ARGS passes options such as --release or --record to the run.
+SIGNOFF_ARGS ?=
+
 # The views, the whole sign-off on the final layout, then the project's own
 # checks, which run even when sign-off fails. The duplicate table of the final
 # layout is copied into runs/, where it is committed after a recorded run.
 signoff: final views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final || status=1; \
 	cp $(CHECK_BUILD)/final/dup_table.txt runs/dup_table.txt || status=1; \
 	exit $$status
