@@ -248,7 +248,9 @@ The chunk controls that fan out over a stage (sample sources, shifts, fractions,
 template block, mask and averaging) are registered in several copies, named with
 ``_dup`` and an index. Each copy drives at most about 16 gate inputs, which leaves room
 for the inverters that synthesis adds under the limit of 24 loads. Every row of the
-fraction and weight products is cut in two, and each part has its own copy.
+fraction and weight products is cut in two, and each part has its own copy. The table of
+every copy, the register that loads it and its loads on the routed layout is
+``runs/dup_table.txt``, which ``make signoff`` writes from the final database.
 
 The cost of a candidate is valid at the lane output in cycle ``u_last + 4``, one cycle
 long, with its candidate index. The lane's copy of the current template (16 above and 16
