@@ -168,7 +168,7 @@ Other addresses read zero and ignore writes. ``slot_error`` is set by a window b
 another slot than the one being filled, and ``rec_overflow`` by a ``rec_`` beat that
 found the queue full; both stay set until a core reset. ``STATUS`` reaches the ring
 through a continuous snapshot, at most 300 ns old. After a ring reset ``STATUS`` reads
-zero until the first snapshot lands, about seven ring cycles later.
+zero until the first snapshot lands, five to ten ring cycles after ``ring_rst_n`` rises.
 
 Where requests meet
 -------------------
