@@ -2,82 +2,226 @@ fassaite-armc integration notes
 ===============================
 
 fassaite-armc is delivered as one flat hard macro, ``fassaite_armc``, for each decoder
-core of the media SoC. These notes are for the partition that instantiates it. Ports,
-fields, registers and ordering rules are in the interface specification (document
-*fassaite-armc interface*), and the function and timing in the specification (document
-*fassaite-armc specification*).
+core of the media SoC. The block is 171.99 um wide and 343.98 um high and holds 116,349
+placed cells and 14 SRAM macros on one level. It runs ``clk`` at 709 ps and the
+configuration ring's ``ring_clk`` at 10 ns, in two modes, ``func`` and scan ``shift``.
+These notes are for the partition that instantiates it. Ports, fields, registers and
+ordering rules are in the interface specification (document *fassaite-armc interface*),
+and the function and timing in the specification (document *fassaite-armc specification*).
 
 Views
 -----
 
-``make views`` writes the hand-off set under ``build/views/``:
+``make views`` writes the hand-off set under ``build/views/`` from the routed database:
 
-=========================  ============================================================
-view                       contents
-=========================  ============================================================
-``fassaite_armc.gds``      layout, kit cells and SRAM abstracts merged
-``fassaite_armc.lef``      abstract with pins and M1 to M7 obstructions, M9 supply pins
-``fassaite_armc_ss.lib``   timing model at SS (0.63 V, 100 C)
-``fassaite_armc_ff.lib``   timing model at FF
-``fassaite_armc.v``        routed netlist, scan stitched
-``fassaite_armc.spef``     parasitics of the routed block
-``fassaite_armc.sdc``      the functional-mode constraints the block was closed with
-=========================  ============================================================
+===============================  ==========================================================
+view                             contents
+===============================  ==========================================================
+``fassaite_armc.gds``            final layout merged with the standard cells' layouts
+``fassaite_armc.lef``            abstract with 760 signal pins, VDD and VSS on M9
+``fassaite_armc_ss.lib``         timing model at SS (0.63 V, 100 C), functional mode
+``fassaite_armc_ff.lib``         timing model at FF (0.77 V, 0 C), functional mode
+``fassaite_armc_ss.spef``        parasitics of the routed block, from the SS session
+``fassaite_armc_ff.spef``        parasitics of the routed block, from the FF session
+``fassaite_armc.v``              routed netlist with the scan chains stitched
+``fassaite_armc_func.sdc``       functional constraints against the built clock tree
+``fassaite_armc_shift.sdc``      shift constraints against the built clock tree
+``fassaite_armc_pin_order.txt``  west-edge order, a copy of ``flow/pin_order.txt``
+``pins.txt``                     pin table by interface, read from the LEF
+===============================  ==========================================================
 
-The SRAM timing inside the block rests on the kit's typical-only SRAM views with a 10%
-derate, so every SRAM timing figure is an estimate.
+The GDS holds the two SRAM masters as empty cells, so the top's merge must supply their
+layouts. The abstract obstructs M1 to M8 over the whole die, because M8 carries the
+block's own power mesh. VDD and VSS are pins on M9, 16 straps each, 1.6 um wide, running
+from y = 1.071 um to 342.909 um at a pitch of 10.8 um. M9 has no blockage, so the top's
+grid can reach the pins anywhere along them.
+
+Each timing model is written in its own session with only its corner's cell libraries,
+from that corner's extraction and the functional constraints without the boundary's
+driving cell, which a model would count into every arc. The kit has one set of RC rules,
+so the SS and FF extractions give every net the same capacitance. Shift timing at the top
+uses the netlist, the SPEFs and the shift constraints, which keep the driving cell. The
+model writer leaves out path exceptions with ``-through`` or ``-to`` and warns that the
+model may then be too tight. In the block's constraints these are the max-delay bounds
+and hold exclusions of the crossings between ``clk`` and ``ring_clk``. The reset inputs
+also differ, as ``rst_n`` and ``ring_rst_n`` appear in both models as a setup check
+against their own clock in place of the one-period wire bound given below.
+
+``make views`` reads every view back: the LEF with the kit's and the SRAMs' LEF, each
+timing model in the timer, and the netlist with both SPEFs and both constraint files,
+timed in each mode at each corner. The abstract's and the models' pins must equal the
+netlist's ports, and if any view fails to load the target fails. The LEF and both models
+are also committed in ``views/`` as generated files, and sign-off compares them with the
+rebuilt ones.
 
 Pins
 ----
 
-Every ``clk``-domain port sits on the west edge, on M4 and M6, in the order of
-``flow/pin_order.txt``, which is the partition's own order from north to south. ``clk``
-and ``rst_n`` are near the middle of the edge. The ring ports, ``ring_clk`` and
-``ring_rst_n`` are on the north edge, and the scan ports on the south edge. Supplies
-``VDD`` and ``VSS`` are M9 straps across the whole block; M8 and M9 carry no signal.
+Every functional ``clk`` port sits on the west edge in the order of
+``flow/pin_order.txt``, which is the partition's own order from north to south. The ring
+ports, ``ring_clk`` and ``ring_rst_n`` included, are on the north edge and the scan ports
+on the south edge. The table is that of ``pins.txt``. Spans are in y on the west edge and
+in x on the others. The pitch is the span over the gaps of the group, and single gaps
+vary because each pin stands on its layer's track. No signal pin uses M8 or M9.
+
+=========  ====  =====  ======  ====================  ==========
+group      pins  edge   layers  span (um)             pitch (um)
+=========  ====  =====  ======  ====================  ==========
+``rec_``   161   west   M4 M6   265.692 to 343.740    0.488
+``desc_``  202   west   M4 M6   167.100 to 265.168    0.488
+``clk``    1     west   M6      166.608
+``rst_n``  1     west   M4      166.140
+``res_``   82    west   M4 M6   126.108 to 165.648    0.488
+``win_``   258   west   M4 M6   0.252 to 125.648      0.488
+``ring_``  20    north  M5 M7   76.476 to 95.504      1.001
+``scan_``  35    south  M5 M7   2.460 to 169.548      4.914
+=========  ====  =====  ======  ====================  ==========
 
 Timing at the boundary
 ----------------------
 
-Budgets count from the mean clock arrival at the block's registers, so the partition can
-time its side against an ideal clock edge at the pin.
+A budget is the outside delay on the partition's side, counted from the mean clock
+arrival at the block's registers (the written constraints name the register nearest it as
+``-reference_pin``), so the partition can time against an ideal edge at the pin. The
+minimum outside delay is 0 on every port.
 
-==============  ==============  ===================================================
-interface       budget          meaning
-==============  ==============  ===================================================
-``desc_``       280 ps          outside delay on inputs and on ``desc_ready``
-``win_``        320 ps          outside delay on inputs and on ``win_ready``
-``rec_``        350 ps          outside delay on inputs
-``res_``        280 ps          outside delay on ``res_ready`` and on outputs
-``ring_``       4 ns            40% of the ring period, in and out
-``scan_``       4 ns            40% of the shift period, in ``shift`` mode only
-==============  ==============  ===================================================
+==========================================  ========  =====
+ports                                       func      shift
+==========================================  ========  =====
+``desc_`` inputs and ``desc_ready``         280 ps    4 ns
+``win_`` inputs and ``win_ready``           320 ps    4 ns
+``rec_`` inputs                             350 ps    4 ns
+``res_ready`` and the ``res_`` outputs      280 ps    4 ns
+``ring_`` inputs and outputs                4 ns      4 ns
+``scan_en`` and chains 0 to 15, in and out  283.6 ps  4 ns
+chain 16, in and out                        4 ns      4 ns
+==========================================  ========  =====
+
+The ring and chain 16 have 40% of the ring period. The ``clk`` chains have 40% of the
+``clk`` period, although ``scan_en`` is held low in ``func``. In ``shift`` every core
+interface has 40% of the 10 ns shift period. The resets have no input delay. Each is
+bounded from the pin to one period of its own clock, without clock latency (``rst_n``
+709 ps in ``func`` and 10 ns in ``shift``, ``ring_rst_n`` 10 ns), and has no hold or
+removal check, because the pin only clears the first two flops of its synchronizer.
 
 The partition drives each input with at most a ``BUFx2_ASAP7_75t_L`` and loads each
 output with at most 5 fF. ``desc_ready``, ``win_ready``, ``res_valid``, ``res_data`` and
-the ring outputs come straight from registers.
+the ring outputs are driven from registers. The block was closed with a clock
+uncertainty of 21 ps for setup and 8 ps for hold and a derate of 5% on cells and nets
+(10% on the SRAMs).
 
-Clocks, resets and modes
-------------------------
+The port registers' clocks arrive within 31.5 ps of the mean arrival at SS in the last
+signed-off run (run 11), against a limit of 35.5 ps. A later change to the clock tree can
+use up that margin.
 
-``clk`` (709 ps) and ``ring_clk`` (10 ns) are asynchronous. Both must run during either
-reset, and each reset must last eight cycles of its own clock. After ``rst_n`` rises the
-partition keeps ``rec_valid`` low for six ``clk`` cycles, and after ``ring_rst_n`` rises
-the ring keeps ``ring_in_valid`` low for six ``ring_clk`` cycles. In functional mode
-``scan_en`` is tied low. In scan shift ``scan_en`` is high and both clocks run at 100 MHz;
-chains 0 to 15 shift on ``clk`` and chain 16 on ``ring_clk``, and each chain inverts data
-between stages.
+The views give SS (0.63 V, 100 C) and FF (0.77 V, 0 C) only. There is no TT model, the
+SRAM views are typical only (used at both corners with a 10% derate), and the models
+leave out the exceptions noted under Views and the boundary's driving cell.
+
+Clocks and resets
+-----------------
+
+``clk`` enters on the west edge at 709 ps and ``ring_clk`` on the north edge at 10 ns,
+and in shift both run at 100 MHz. They are asynchronous, and ``ring_clk`` clocks only the
+ring node and its side of the configuration and status handshakes.
+
+==============  =======================  =============================================
+reset           minimum length           held low after release
+==============  =======================  =============================================
+``rst_n``       8 ``clk`` cycles         ``rec_valid``, for 6 ``clk`` cycles
+``ring_rst_n``  8 ``ring_clk`` cycles    ``ring_in_valid``, for 6 ``ring_clk`` cycles
+==============  =======================  =============================================
+
+Both resets are active low and asynchronous at the pin, may come at any time, alone or
+together, and need both clocks running (the interface specification, section Resets).
+
+- A core reset alone holds ``desc_ready``, ``win_ready`` and ``res_valid`` low and drops
+  the CUs in flight, their windows and the results not yet delivered. The partition starts
+  again from slot 0, and ``desc_ready`` stays low until the configuration has crossed from
+  the ring. The line buffer and edge store keep their contents (the specification, section
+  Resets).
+- A ring reset alone holds ``ring_out_valid`` low, clears the ring node and the frames in
+  flight, and returns ``CONFIG`` to 0x0003, which then reaches the core through the
+  handshake. CUs already accepted are not affected. ``STATUS`` reads zero until the first
+  snapshot lands, about seven ring cycles later (the interface specification, section
+  Registers).
+- Both together do all of the above, and ``desc_ready`` rises only once ``CONFIG``, now at
+  its reset value, has crossed from the ring.
+
+Scan
+----
+
+Full scan uses 17 chains, with ports ``scan_in[16:0]``, ``scan_out[16:0]`` and
+``scan_en`` on the south edge, and 29,908 scan flops.
+
+===========  ============  ===============
+chains       clock         flops a chain
+===========  ============  ===============
+0 to 14      ``clk``       1866
+15           ``clk``       1867
+16           ``ring_clk``  51
+===========  ============  ===============
+
+In shift ``scan_en`` is high, which also opens every clock gate, and both clocks run
+at 100 MHz. In functional mode it is tied low. ASAP7 scan flops have only an inverted
+output, so the chains invert between stages. The flops are stitched by location after
+placement, so test patterns must be generated from the delivered netlist.
+
+Power
+-----
+
+``VDD`` and ``VSS`` reach the block only through its M9 straps. The figures below are from
+run 11, the last signed-off run, and every one that involves the SRAMs is an estimate.
+The static IR drop is 1.27% on VDD (8.87 mV) and 1.14% on VSS, against 3% for the
+block's share of each rail. The analysis assumes:
+
+- ideal sources feeding the 16 M9 pin shapes of each net,
+- 2 mW for each SRAM macro on top of what its view states, because the SRAM views hold no
+  leakage and only a flat internal energy,
+- the activity of the testbench's sustained workload.
+
+=================================  ==============
+workload power at TT               mW
+=================================  ==============
+total                              148.3
+internal                           88.8
+switching                          29.4
+leakage                            2.1
+SRAM macros (estimate)             76.8
+=================================  ==============
+
+The total holds the timer's internal, switching and leakage power and the 2 mW added for
+each of the 14 macros. The macros' line is part of the total.
+
+SRAM views
+----------
+
+The kit's SRAM views are typical only and are used at SS and FF with a 10% derate, so
+every figure that involves SRAM timing or power (in the models, the sign-off timing, the
+power and the IR drop) is an estimate.
+
+Rebuilding the views
+--------------------
+
+From a clean checkout::
+
+   make views      # the flow from synthesis to the final layout if needed, then the views
+   make signoff    # the views, then the whole sign-off and the project's own checks
+
+A flow stage is redone only when the content of its inputs has changed, and
+``RUN_NAME`` names the run in the first line of the generated views. In the sign-off the
+committed LEF and timing models are compared with the rebuilt ones, so a layout change
+must come with the rebuilt LEF and models committed in ``views/``.
 
 Rules for the partition
 -----------------------
 
-- Hold ``desc_valid``, ``win_valid`` and their data stable until the transfer. The
-  acceptance rule reads the waiting descriptor's class a cycle ahead.
-- Send a CU's window, last beat flagged, before its descriptor; slots are used in ring
-  order from 0 after a core reset.
+- Hold ``desc_valid``, ``win_valid`` and their data stable until the transfer, because
+  the acceptance rule reads the waiting descriptor's class a cycle ahead.
+- Send a CU's window, last beat flagged, before its descriptor, using slots in ring order
+  from 0 after a core reset.
 - Send ``rec_`` beats at most once in four cycles, each inside one memory word. A CU's
   template sees every beat accepted up to its acceptance cycle.
-- Expect each result a fixed time after acceptance: 69 cycles for a CU with both bases
-  uni-predicted, 125 when either base is bi-predicted, with ``res_ready`` high.
-- A configuration write over the ring is seen by CUs accepted 300 ns or more after its
-  last byte.
+- With ``res_ready`` high, a result comes 69 cycles after acceptance for a CU with both
+  bases uni-predicted and 125 when either base is bi-predicted.
+- CUs accepted 300 ns or more after the last byte of a ring write see the new value.
