@@ -100,8 +100,9 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_BUILD)/final.sum
 # VIEWS
 # Hand-off views of the routed block. Each corner's session extracts the
 # parasitics and writes its timing model, each mode's session writes its
-# constraints, and a last session reads every view back. VIEWS_RUN, the RUN_NAME of the top Makefile, names the
-# recorded run in the first line of the committed views.
+# constraints, and a last session reads every view back. VIEWS_RUN, the
+# RUN_NAME of the top Makefile, names the recorded run in the first line of
+# the committed views and of the constraints.
 VIEWS_RUN = $(RUN_NAME)
 VIEWS_INPUTS = flow/views.tcl flow/views_sdc.tcl flow/views_check.tcl flow/pin_order.txt scripts/pin_summary.py
 VIEWS_ENV = DESIGN_NAME=$(DESIGN) RESULTS_DIR=$(FLOW_RESULTS) VIEWS_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
@@ -126,7 +127,7 @@ $(VIEWS_DIR)/pins.txt: $(FLOW_BUILD)/views.sum
 			|| { tail -20 $(FLOW_BUILD)/views_$$corner.log; echo "FAIL: views at the $$corner corner"; exit 1; }; \
 	done
 	for mode in func shift; do \
-		$(VIEWS_ENV) VIEW_MODE=$$mode MODE_SDC=constraints/$$mode.sdc \
+		$(VIEWS_ENV) VIEW_MODE=$$mode VIEWS_RUN=$(VIEWS_RUN) MODE_SDC=constraints/$$mode.sdc \
 		$(PNR_RUN) flow/views_sdc.tcl > $(FLOW_BUILD)/views_$$mode.log 2>&1 \
 			|| { tail -20 $(FLOW_BUILD)/views_$$mode.log; echo "FAIL: constraints of mode $$mode"; exit 1; }; \
 	done

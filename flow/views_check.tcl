@@ -72,9 +72,10 @@ check "abstract $design.lef" {
     }
     if {[lsort $supplies] ne {{VDD M9} {VSS M9}}} { error "supply pins [lsort $supplies], not VDD and VSS on M9" }
     set blocked [lsort -unique [lmap box [$master getObstructions] { [$box getTechLayer] getName }]]
-    foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    foreach layer {M1 M2 M3 M4 M5 M6 M7 M8} {
         if {$layer ni $blocked} { error "no blockage on $layer" }
     }
+    if {"M9" in $blocked} { error "M9 is blocked, which hides the supply pins" }
     set detail "[llength $signals] signal pins, [join $supplies {, }], blockages on [join $blocked { }]"
 }
 

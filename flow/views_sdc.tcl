@@ -27,4 +27,18 @@ foreach {corner suffix} {slow ss fast ff} {
 # The mode's own file against the built tree, driving cell included.
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
-write_sdc $views/${design}_$mode.sdc
+set written $views/${design}_$mode.sdc
+write_sdc $written
+
+# The writer's own lines name the tool and every library file, which the
+# partition has no use for; a line that names the mode and run takes their place.
+set in [open $written]
+set lines [split [read $in] \n]
+close $in
+set out [open $written w]
+puts $out "# Constraints of mode $mode as the block was closed, written by make views from the routed database of run $::env(VIEWS_RUN)"
+foreach line $lines {
+    if {[regexp {^# (generated-by|libraries):} $line]} continue
+    puts $out $line
+}
+close $out
