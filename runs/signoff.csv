@@ -1,4 +1,7 @@
 name,figure,value
+fassaite_armc,bench_bi16_interval,104
+fassaite_armc,bench_bi16_latency_max,125
+fassaite_armc,bench_bi16_latency_min,125
 fassaite_armc,bench_lanes,5
 fassaite_armc,bench_uni16_interval,52
 fassaite_armc,bench_uni16_latency_max,69
