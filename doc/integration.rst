@@ -111,8 +111,8 @@ uncertainty of 21 ps for setup and 8 ps for hold and a derate of 5% on cells and
 (10% on the SRAMs).
 
 The port registers' clocks arrive within 31.5 ps of the mean arrival at SS in the last
-signed-off run (run 11), against a limit of 35.5 ps. A later change to the clock tree can
-use up that margin.
+signed-off run (run 12, release 1.0), against a limit of 35.5 ps. A later change to the
+clock tree can use up that margin.
 
 The views give SS (0.63 V, 100 C) and FF (0.77 V, 0 C) only. There is no TT model, the
 SRAM views are typical only (used at both corners with a 10% derate), and the models
@@ -171,7 +171,7 @@ Power
 -----
 
 ``VDD`` and ``VSS`` reach the block only through its M9 straps. The figures below are from
-run 11, the last signed-off run, and every one that involves the SRAMs is an estimate.
+run 12, the release run, and every one that involves the SRAMs is an estimate.
 The static IR drop is 1.27% on VDD (8.87 mV) and 1.14% on VSS, against 3% for the
 block's share of each rail. The analysis assumes:
 

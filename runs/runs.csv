@@ -11,3 +11,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 09_whole_signoff,2026-12-24,e7f5f59 (RTL 5d2f725),whole sign-off on run 08 (pass),12.4,0,8.1,0,0,20536,116349,69.9
 10_stage_targets,2026-12-24,5cef590 (RTL 5d2f725),timing sign-off (stage balance fails),1.8,0,8.2,0,0,21201,122936,71.1
 11_signed_off,2026-12-24,03c2eda (RTL 5d2f725),whole sign-off,12.4,0,8.1,0,0,20536,116349,69.9
+12_release,2026-12-25,09a682a (RTL 5d2f725),whole sign-off --release (pass),12.4,0,8.1,0,0,20536,116349,69.9
