@@ -143,8 +143,8 @@ together, and need both clocks running (the interface specification, section Res
 - A ring reset alone holds ``ring_out_valid`` low, clears the ring node and the frames in
   flight, and returns ``CONFIG`` to 0x0003, which then reaches the core through the
   handshake. CUs already accepted are not affected. ``STATUS`` reads zero until the first
-  snapshot lands, about seven ring cycles later (the interface specification, section
-  Registers).
+  snapshot lands, five to ten ring cycles after the release (the interface
+  specification, section Registers).
 - Both together do all of the above, and ``desc_ready`` rises only once ``CONFIG``, now at
   its reset value, has crossed from the ring.
 
