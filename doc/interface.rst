@@ -160,15 +160,58 @@ address  name        type  reset   bits
 =======  ==========  ====  ======  ======================================================
 0x00     ``ID``      RO    0x0A7C  block identifier
 0x01     ``CONFIG``  RW    0x0003  ``[0]`` above_en, ``[1]`` left_en, others read zero
-0x02     ``STATUS``  RO    0x0000  ``[0]`` slot_error, ``[1]`` rec_overflow, ``[15:8]``
-                                   results delivered since the core reset, modulo 256
+0x02     ``STATUS``  RW1C  0x0000  ``[0]`` slot_error, ``[1]`` rec_overflow (write 1 to
+                                   clear), ``[15:8]`` results delivered since the core
+                                   reset, modulo 256 (read only)
 =======  ==========  ====  ======  ======================================================
 
 Other addresses read zero and ignore writes. ``slot_error`` is set by a window beat for
-another slot than the one being filled, and ``rec_overflow`` by a ``rec_`` beat that
-found the queue full; both stay set until a core reset. ``STATUS`` reaches the ring
-through a continuous snapshot, at most 300 ns old. After a ring reset ``STATUS`` reads
-zero until the first snapshot lands, five to ten ring cycles after ``ring_rst_n`` rises.
+another slot than the one being filled, at the ``clk`` edge that transfers the beat, and
+``rec_overflow`` by a ``rec_`` beat that found the queue full. Both stay set until a core
+reset or a clear from the ring. ``STATUS`` reaches the ring through a continuous
+snapshot, at most 300 ns old. After a ring reset ``STATUS`` reads zero until the first
+snapshot lands, five to ten ring cycles after ``ring_rst_n`` rises.
+
+Release 1.0 has ``STATUS`` read only, with both flags sticky until a core reset. From
+release 1.1 bits 0 and 1 are write-one-to-clear: a write to ``STATUS`` with data bit 0
+or 1 set clears that flag, a 0 leaves it as it is, and bits 15:8 ignore writes.
+
+Clearing the error flags
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clear travels to the core with the configuration. Byte 3 of the write sets a pending
+bit for each flag in the ring node. The ring node loads ``CONFIG`` and the pending bits
+into its hold register once in every handshake round, and clears exactly the pending
+bits that this load took, so a clear written in the cycle of a load waits for the next
+round. The core applies the copy at one ``clk`` edge, and the flag is clear from that
+edge on.
+
+=================================================  ====================================
+step                                               when
+=================================================  ====================================
+hold loads (rounds)                                every 6 ``ring_clk`` cycles while
+                                                   both clocks run; the first after a
+                                                   ring reset at the fifth ``ring_clk``
+                                                   edge after ``ring_rst_n`` rises
+a clear is taken                                   by the first load after the
+                                                   ``ring_clk`` edge that samples byte
+                                                   3, 1 to 6 ``ring_clk`` cycles later
+the clear reaches the flag                         at the third ``clk`` edge after the
+                                                   load (in silicon the synchronizer
+                                                   can resolve one edge earlier or
+                                                   later)
+latest landing after byte 3                        6 ``ring_clk`` and 4 ``clk`` cycles,
+                                                   62.9 ns at the nominal clocks
+a ``STATUS`` read shows the flag clear             when its byte 1 arrives 363 ns or
+                                                   more after byte 3 (the latest
+                                                   landing and the snapshot's 300 ns),
+                                                   unless an error set it again after
+                                                   the landing
+=================================================  ====================================
+
+A clear only ever clears. It never sets a flag, and a flag that is already clear stays
+clear. Each load carries a clear once, because the hold register loads only between
+handshakes.
 
 Where requests meet
 -------------------
@@ -190,6 +233,33 @@ configuration write and a CU in flight    A CU uses the configuration that the c
                                           value; one accepted before byte 3 sees the
                                           old; in between the order is free.
 result and the next acceptance            Independent; results keep acceptance order.
+clear and an error event on one flag      At the same ``clk`` edge the event wins and
+                                          the flag stays set. An event before the
+                                          landing edge is cleared, one after it sets
+                                          the flag again.
+two clears close together                 A clear written before an earlier one was
+                                          taken joins it and lands with it. One
+                                          written after the earlier one was taken
+                                          lands in the next round. Neither is lost,
+                                          and each lands within 62.9 ns of its own
+                                          byte 3.
+clear and a core reset                    The core reset clears both flags, and a
+                                          clear that lands while it is asserted has
+                                          no effect. The handshake runs on through
+                                          the reset and the core applies every copy
+                                          after it, so a clear whose byte 3 comes
+                                          after the reset ends is never lost. A
+                                          clear whose byte 3 comes up to 62.9 ns
+                                          before the reset ends can land after it
+                                          and clear an error set in between. Inside
+                                          that window the order of clear and error
+                                          is free.
+clear and a ring reset                    A ring reset drops every clear not yet
+                                          taken. A clear taken by a load before the
+                                          reset either lands or is dropped; the order
+                                          is free. A clear written after
+                                          ``ring_in_valid`` may rise again lands as
+                                          usual.
 ========================================  ============================================
 
 Resets
