@@ -13,6 +13,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include tools/equivalence.mk
+include eco/eco1.mk
 
 # TESTS
 # The command that CI and the README name: the locked limits, the design
