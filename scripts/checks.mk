@@ -9,6 +9,7 @@ CHECK_DIR = $(CHECK_BUILD)/$(CHECK_STAGE)
 CHECK_MODES ?= func shift
 CHECK_CORNERS ?= slow fast
 RESET_STAGES ?= rtl synth
+DESIGN_JSON ?= design.json
 OWN_CHECKS := vt-share stage-balance dup-table clock-report scan-shift reset-sim
 
 CHECK_STAGE_FILE_place := 3_place
@@ -79,12 +80,13 @@ clock-report: $(FLOW_RESULTS)/$(CHECK_STAGE_FILE_$(CHECK_STAGE)).odb
 
 # SIMULATIONS
 scan-shift: $(CHECK_DIR)/$(DESIGN).v
-	$(call logged,scan_shift_run,SIMULATE="$(SIMULATE)" PYTHON=$(PYTHON) scripts/scan_shift.sh $(CHECK_STAGE) $<)
+	$(call logged,scan_shift_run,SIMULATE="$(SIMULATE)" PYTHON=$(PYTHON) CHECK_BUILD=$(CHECK_BUILD) scripts/scan_shift.sh $(CHECK_STAGE) $<)
 
 reset-sim:
 	@status=0; \
 	for stage in $(RESET_STAGES); do \
-		SIMULATE="$(SIMULATE)" PYTHON=$(PYTHON) scripts/reset_sim.sh $$stage || status=1; \
+		SIMULATE="$(SIMULATE)" PYTHON=$(PYTHON) CHECK_BUILD=$(CHECK_BUILD) DESIGN_JSON=$(DESIGN_JSON) \
+		SYNTH_NETLIST=$(SYNTH_NETLIST) scripts/reset_sim.sh $$stage || status=1; \
 	done; \
 	exit $$status
 

@@ -2,8 +2,8 @@
 set -u -o pipefail
 
 stage=${1:?usage: scripts/reset_sim.sh STAGE [NETLIST], STAGE rtl, synth or a layout stage}
-check_dir=build/checks/$stage
-models=build/checks/models/cells.v
+check_dir=${CHECK_BUILD:-build/checks}/$stage
+models=${CHECK_BUILD:-build/checks}/models/cells.v
 python=${PYTHON:-python3}
 if [ -z "${SIMULATE:-}" ]; then
     echo "FAIL SIMULATE names no simulator (make reset-sim sets it)"
@@ -16,12 +16,12 @@ mkdir -p "$check_dir" "$(dirname "$models")"
 # netlist takes models of every cell, written from Liberty.
 sram_models="tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv"
 if [ "$stage" = rtl ]; then
-    $python -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" \
+    $python -c "import json; print('\n'.join(json.load(open('${DESIGN_JSON:-design.json}'))['files']))" \
         > "$check_dir/reset_files.f" || exit 1
     printf '%s\n' tb/models/asap7_cells.sv $sram_models >> "$check_dir/reset_files.f"
 else
     if [ "$stage" = synth ]; then
-        netlist=${2:-build/flow/synth/fassaite_armc.v}
+        netlist=${2:-${SYNTH_NETLIST:-build/flow/synth/fassaite_armc.v}}
     else
         netlist=${2:-$check_dir/fassaite_armc.v}
     fi

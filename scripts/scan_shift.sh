@@ -2,9 +2,9 @@
 set -u -o pipefail
 
 stage=${1:?usage: scripts/scan_shift.sh STAGE [NETLIST]}
-netlist=${2:-build/checks/$stage/fassaite_armc.v}
-check_dir=build/checks/$stage
-models=build/checks/models/cells.v
+check_dir=${CHECK_BUILD:-build/checks}/$stage
+netlist=${2:-$check_dir/fassaite_armc.v}
+models=${CHECK_BUILD:-build/checks}/models/cells.v
 python=${PYTHON:-python3}
 if [ -z "${SIMULATE:-}" ]; then
     echo "FAIL SIMULATE names no simulator (make scan-shift sets it)"
