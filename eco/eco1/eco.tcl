@@ -115,11 +115,13 @@ proc fan_in {inst} {
     return $cells
 }
 
+set changed_registers {}
 foreach entry $eco_registers {
     lassign $entry name cell state pins
     if {$state ne "changed"} continue
     set inst [$block findInst [db_name $name]]
     if {$inst eq "NULL"} { error "ECO: changed register $name is not in the release 1.0 layout" }
+    lappend changed_registers [$inst getName]
     foreach {pin token} [concat {*}$pins] {
         set iterm [$inst findITerm $pin]
         if {$pin eq "D"} {
@@ -357,14 +359,18 @@ estimate_parasitics -placement
 # Only the new cells and the nets they join may change: every other release
 # 1.0 instance and net is untouchable and locked, so repair sizes the copies
 # and buffers the new wires, and touches nothing else.
+# The changed registers stay in place at their size, but the nets on their
+# pins may take buffers: rec_overflow's scan input now comes from a flop on
+# another clock branch, and may need a hold buffer.
 proc freeze_release {} {
     set block [ord::get_db_block]
     set new_nets {}
     foreach inst [$block getInsts] {
-        if {[dict exists $::before [$inst getName]]} {
+        set name [$inst getName]
+        if {[dict exists $::before $name]} {
             $inst setDoNotTouch 1
             if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-            continue
+            if {[lsearch -exact $::changed_registers $name] < 0} continue
         }
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL"} { dict set new_nets [[$iterm getNet] getName] 1 }
