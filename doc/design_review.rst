@@ -154,3 +154,68 @@ Second review
      - serious
      - Such a CU is of class B; the uni-predicted base runs its second pass idle.
      - ``test=classes`` (both mixed orders)
+
+ECO 1 review
+------------
+
+The change of release 1.1 (error flags cleared from the ring, specification section ECO 1)
+was reviewed against the requirements, the specification, the release 1.0 interface
+specification and the ring node's RTL, with the same method.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ``slot_error`` is set, traffic stops and the flag's clock gate closes. The clear
+       sits on the D input for one cycle with no edge, and the flag stays set for good.
+     - serious
+     - The clear opens the flag's own enable (error, clear or reset). ``rec_overflow``
+       leaves window fill's group gate for the free clock, since widening that gate
+       would reload every register behind it; ``slot_error`` was on the free clock
+       already. The ECO copies the flags' whole input cones.
+     - ``test=ring`` (clear with the block idle and in mid-traffic) on the patched RTL
+       and, through gate-level simulation, on the ECO's netlists; equivalence of the
+       ECO netlist with the patched RTL
+   * - E2
+     - Write A's clear is loaded and lands, an error sets the flag again, and write B
+       arrives before A's acknowledge. B finds its pending bit still set, the
+       acknowledge clears it, and B's clear never lands.
+     - serious
+     - A pending bit is cleared only by the hold load that takes it, so B's clear waits
+       for the next round.
+     - ``test=ring`` (two clears, the second at every ring cycle of the first one's
+       round, with an error between them)
+   * - E3
+     - After a core reset a wrong-slot beat sets ``slot_error``, and a clear written
+       20 ns after the reset rides the first copy. If the core ignored that copy, the
+       flag would stay set.
+     - serious
+     - The core applies every copy, the first after its reset too. A clear written up
+       to 62.9 ns before the reset ends can land after it and clear an error set in
+       between; the interface specification bounds that window and leaves the order
+       free inside it.
+     - ``test=reset_core``, ``test=reset_ring``, ``test=reset_both`` (reset swept over
+       the clear's round at sixteen points, a clear in the first cycles allowed after
+       each reset)
+   * - E4
+     - The routed release 1.0 database is full of fillers. With every cell locked the
+       new cells find no site, and removing fillers looks like moved cells.
+     - medium
+     - The ECO removes the fillers and fills again. The frozen check does not count
+       fill; the six swept cells are listed under ``except``, and the configuration's
+       goals bound the cells added, removed, moved and resized.
+     - ``fassaite_armc_eco1`` groups ``frozen``, ``placement`` and ``goals``; run record
+       of ECO 1
+
+These cases were worked through and found sound as planned. The clear reaches the core
+within one round and shows in ``STATUS`` within about 160 ns. No copy carries a clear
+twice. A ring reset in any cycle of a round applies or drops the loaded clear. An error in
+the clear's cycle wins, and scan shift bypasses the new logic. The clear's route from the
+ring node to the flags was not checked against 709 ps in the review, since the plan gave
+no placement for it; the ECO's layout meets it (specification, section ECO 1).

@@ -500,3 +500,92 @@ equivalence proofs and the whole sign-off run were made. From then on an RTL cha
 a reason from a sign-off or own-check report, a review finding or a failing test, and its
 commit names that reason. Each such change is followed by the bench, coverage and mutants
 and a layout rebuilt from synthesis.
+
+ECO 1: error flags cleared from the ring
+----------------------------------------
+
+Release 1.0 keeps ``slot_error`` and ``rec_overflow`` set until a core reset, and a core
+reset drops every CU in flight. Release 1.1 makes both ``STATUS`` bits write-one-to-clear
+from the ring (interface specification, sections Registers and Clearing the error flags).
+The change is made as a functional ECO on the routed release 1.0 layout, without moving
+a placed cell or a pin. Release 1.0's RTL, testbench, constraints and flow stay as they
+are, so make still rebuilds its layout, and ECO 1 is built on top of it.
+
+Function
+~~~~~~~~
+
+A write frame to ``STATUS`` sets a clear-pending bit for each flag written as 1, at
+byte 3. The two pending bits join the configuration hold register, which grows from two
+bits to four (``cfg_hold[3:2]``), so the handshake that already carries ``CONFIG`` carries
+the clears with their data held stable. The hold register loads once a round, between
+handshakes, and that load clears exactly the pending bits it took. A clear written in the
+cycle of a load is therefore kept for the next round instead of being merged into the
+one just loaded (review finding E2). Each core copy applies its clear bits at the copy's
+edge, the first copy after a core reset included (E3). An error in the same cycle wins.
+
+A round is six ``ring_clk`` cycles while the core clock runs, because the acknowledge
+needs two ``ring_clk`` edges through its synchronizer each way and the core answers within
+three of its own edges. A clear is taken by the next load, one to six ring cycles after
+byte 3, and lands three core edges later, so within 62.9 ns at the nominal clocks. Adding
+the snapshot's 300 ns, a ``STATUS`` read whose byte 1 comes 363 ns after the clear's
+byte 3 shows the flag clear.
+
+Clock gating
+~~~~~~~~~~~~
+
+A flag must see a clock edge in the cycle of the copy, or the clear reaches a D input
+that nothing samples (E1). In release 1.0 ``slot_error`` sits on the free clock with its
+enable in its D logic, but ``rec_overflow`` sits behind window fill's group gate, whose
+enable is the queue's and the template's activity. Widening that gate for the clear
+would make every register behind it load its D in the clear's cycle, so ``rec_overflow``
+moves to the free clock instead, and its enable (error, clear or reset) stays in its D
+logic like ``slot_error``'s. Synthesis infers no gate for a one-bit register. For the
+four-bit hold register it infers one from the hold load; the ECO copies that gate for the
+two new bits only and leaves bits 1:0 on their release 1.0 enable logic, which computes the
+same load.
+
+Implementation on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco1`` patches copies of the RTL and testbench under ``build/eco1/src`` and runs
+synthesis on the patched RTL, with the release's synthesis script. The ECO script then
+works on the routed release 1.0 database:
+
+#. The registers that the patch changes or adds are listed by name (the two flags, the
+   two new hold bits and the two pending bits). Their input cones, and the enable cone of
+   the one clock gate among them, are taken from the patched netlist back to registers,
+   macros and ports that release 1.0 already has, 46 gates, one clock gate and four
+   registers.
+#. The fillers are removed. The two flags lose their old D nets, ``rec_overflow`` its
+   gated clock, and the cells that fed only them are swept (six cells).
+#. The copied cells are created under their unit's path with ``eco1`` names, the
+   registers under their own names as scan flops. Each new cell starts at the centre of
+   the pins it joins, and every release 1.0 cell is locked while the new ones are
+   legalized. The new ring flops take the nearest ``ring_clk`` leaf, ``rec_overflow`` the
+   nearest free ``clk`` leaf.
+#. The four ring flops are stitched into chain 16 after its flop nearest to them.
+#. Repair may size the new cells and buffer the nets they join. Every other instance and
+   net is marked untouchable, so no release 1.0 cell moves or changes size.
+#. Every net of a new, swept or rewired cell is routed again incrementally, the layout
+   is filled again, and the final report and GDS merge run in the flow variant ``eco1``.
+
+The ring node's new cells sit beside it under the north pins (x 72 to 81 um, y 278 to
+342 um), and the flags' cones beside the flags in window fill (x 34 to 66 um, y 149 to
+210 um). The clear crosses from the ring node to the flags as a core path of one period,
+from the request synchronizer's output through the copy gate. The hold bits reach the
+flags under the crossing bound of one core period that already covers ``cfg_hold``.
+
+The ECO's own sign-off configuration, ``fassaite_armc_eco1``, has the same locked limits,
+the patched RTL and bench, and a ``[frozen]`` table that keeps the pins, pin order,
+outline and the place of every release 1.0 cell, with the six swept cells listed. Its
+goals bound the cells added (56, from the 51 cells of the plan and five repair buffers),
+removed (10) and moved or resized (none), and the nets routed again (160).
+
+Figures of the two releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Throughput, latency, the floorplan, utilization, the SLVT share, stage balance, the
+duplicate table, IR drop and the abstract belong to release 1.0 and carry over, since the
+ECO adds 51 cells to 116,349 and moves none. Setup and hold slack, the cell counts, the
+timing models and the clock report are measured again on the ECO's layout and belong to
+release 1.1. The README's table says which release each figure comes from.
