@@ -17,9 +17,21 @@ include eco/eco1.mk
 
 # TESTS
 # The command that CI and the README name: the locked limits, the design
-# description, every bench run on the RTL, coverage and the mutants.
-test: model
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test
+# description, every bench run, coverage and the mutants, on the release 1.0
+# RTL and on the RTL patched by ECO 1, side by side.
+ECO1_CONFIG := signoff/$(DESIGN)_eco1.toml
+TEST_GROUPS := lock,design,bench,coverage,mutants
+
+test: model eco1-src
+	@mkdir -p build/signoff
+	@signoff run $(SIGNOFF_CONFIG) --only $(TEST_GROUPS) --out build/signoff/test > build/signoff/test.log 2>&1 & \
+	release=$$!; \
+	signoff run $(ECO1_CONFIG) --only $(TEST_GROUPS) --out build/signoff/eco1_test > build/signoff/eco1_test.log 2>&1; \
+	eco=$$?; \
+	wait $$release; \
+	status=$$?; \
+	cat build/signoff/test.log build/signoff/eco1_test.log; \
+	[ $$status -eq 0 ] && [ $$eco -eq 0 ]
 
 model:
 	$(PYTHON) -m pytest -q model
@@ -37,14 +49,17 @@ check-floorplan: $(FLOW_RESULTS)/3_place.def
 # SIGNOFF_ARGS passes options such as --release or --record to the run.
 SIGNOFF_ARGS ?=
 
-# The views, the whole sign-off on the final layout, then the project's own
-# checks, which run even when sign-off fails. The duplicate table of the final
-# layout is copied into runs/, where it is committed after a recorded run.
-signoff: final views
+# Release 1.0 and then ECO 1: each one's views, its whole sign-off and the
+# project's own checks on its final layout, which run even when sign-off
+# fails. The duplicate table of the release 1.0 layout is copied into runs/,
+# where it is committed after a recorded run.
+signoff: final views eco1 eco1-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final || status=1; \
 	cp $(CHECK_BUILD)/final/dup_table.txt runs/dup_table.txt || status=1; \
+	signoff run $(ECO1_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/eco1_full || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	exit $$status
 
 clean:
