@@ -200,13 +200,46 @@ The kit's SRAM views are typical only and are used at SS and FF with a 10% derat
 every figure that involves SRAM timing or power (in the models, the sign-off timing, the
 power and the IR drop) is an estimate.
 
+Release 1.1
+-----------
+
+Release 1.1 is ECO 1 on the routed layout of release 1.0. Its only change at the ports is
+in the ``STATUS`` register: bits 0 (``slot_error``) and 1 (``rec_overflow``) are
+write-one-to-clear from the ring, and bits 15:8 ignore writes. Software clears both
+flags by writing ``0x0003`` to address ``0x02``, without a core reset and without losing
+the CUs in flight. A clear lands in the core within 62.9 ns of the write's byte 3, and a
+``STATUS`` read whose byte 1 arrives 363 ns or more after byte 3 shows the flag clear
+unless an error has set it again since. The interface specification (section Clearing
+the error flags) gives the exact edges and the cases where a clear meets an error or a
+reset.
+
+``make eco1-views`` writes release 1.1's hand-off set under ``build/eco1/views/`` from
+the ECO's database, with the same targets and read-back as above:
+
+=============================  ===============================================================
+view                           release 1.1
+=============================  ===============================================================
+abstract (LEF)                 equal to release 1.0's, line for line: no pin, blockage or
+                               outline moved
+timing models (SS, FF)         rebuilt from the ECO's extraction, committed in ``views/eco1/``;
+                               release 1.0's stay in ``views/``
+GDS, netlist, SPEF             rebuilt; the netlist holds four more ring flops in chain 16
+constraints, pin order         unchanged
+=============================  ===============================================================
+
+Chain 16 holds 55 flops in release 1.1 (51 in release 1.0), because the four new ring
+flops join it, so test patterns for 1.1 must come from 1.1's netlist. The boundary
+budgets, clocks and resets are those of release 1.0. The ECO adds 53 cells to 116,349
+and moves none, so the power and IR figures above carry over as estimates for 1.1.
+
 Rebuilding the views
 --------------------
 
 From a clean checkout::
 
-   make views      # the flow from synthesis to the final layout if needed, then the views
-   make signoff    # the views, then the whole sign-off and the project's own checks
+   make views          # the flow from synthesis to the final layout if needed, then the views
+   make eco1-views     # ECO 1 on that layout, then release 1.1's views
+   make signoff        # both releases' views, their whole sign-offs and the own checks
 
 A flow stage is redone only when the content of its inputs has changed, and
 ``RUN_NAME`` names the run in the first line of the generated views. In the sign-off the
