@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the cell list that the ECO script inserts: the input cones of the
-changed registers, taken from the resynthesized netlist of the patched RTL."""
 
 import argparse
 import re
