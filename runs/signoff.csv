@@ -22,3 +22,26 @@ fassaite_armc,uni16_latency_excess,17.8
 fassaite_armc,uni16_latency_spread,0
 fassaite_armc,uni16_rate_excess,0.8
 fassaite_armc,wire_length_um,967785
+fassaite_armc_eco1,bench_bi16_interval,104
+fassaite_armc_eco1,bench_bi16_latency_max,125
+fassaite_armc_eco1,bench_bi16_latency_min,125
+fassaite_armc_eco1,bench_lanes,5
+fassaite_armc_eco1,bench_uni16_interval,52
+fassaite_armc_eco1,bench_uni16_latency_max,69
+fassaite_armc_eco1,bench_uni16_latency_min,69
+fassaite_armc_eco1,cell_area_um2,20541.1
+fassaite_armc_eco1,core_area_um2,58051.3
+fassaite_armc_eco1,die_area_um2,59161.1
+fassaite_armc_eco1,excepted_endpoints,88
+fassaite_armc_eco1,exceptions,9
+fassaite_armc_eco1,hold_slack_ns,0.008085
+fassaite_armc_eco1,max_delays_ns,10.709
+fassaite_armc_eco1,period_ns,0.709
+fassaite_armc_eco1,power_mw,148.304
+fassaite_armc_eco1,setup_slack_ns,0.010771
+fassaite_armc_eco1,synth_cells,102448
+fassaite_armc_eco1,timed_endpoints,126452
+fassaite_armc_eco1,uni16_latency_excess,17.8
+fassaite_armc_eco1,uni16_latency_spread,0
+fassaite_armc_eco1,uni16_rate_excess,0.8
+fassaite_armc_eco1,wire_length_um,968837
