@@ -12,6 +12,27 @@ the input cones of six registers from it::
 All runs below start from run 12's routed database (release 1.0, commit 09a682a),
 rebuilt cell for cell in this tree, and use 8 threads.
 
+Bench
+-----
+
+The bench patch adds the clear tests to the ring run and the three reset runs, so the
+bench keeps its twelve runs. On the patched RTL all twelve pass with the same figures
+(interval 52 and 104, latency 69 and 125). The patched bench was also run on the release
+1.0 RTL, through sign-off's bench group with a scratch design description naming
+``rtl/``, and the four runs with new tests fail there, as they must::
+
+   fail run/test=ring: BENCH FAIL: 53 errors, after: ERROR 14473.217 ns: STATUS read 1903: slot_error 1, expected 0
+   fail run/test=reset_core: BENCH FAIL: 16 errors, after: ERROR 23393.217 ns: STATUS read 0101: slot_error 1, expected 0
+   fail run/test=reset_ring: BENCH FAIL: 7 errors, after: ERROR 27163.217 ns: STATUS read 2e03: slot_error 1, expected 0
+   fail run/test=reset_both,...: BENCH FAIL: 3 errors, after: ERROR 28063.217 ns: STATUS read 0103: slot_error 1, expected 0
+
+Three checks cannot fail on release 1.0 by their nature, because it never clears a flag:
+a 0 written to a set flag, a write to bits 15:8 and frames that must not clear. The
+both-resets sweep reads only set or "either", since the specification leaves the order
+free there. A hand-made mutant in which a clear beats an overflow on the same edge
+survives, because the specification does not fix the edge at which an overflowing
+``rec_`` beat sets ``rec_overflow``; the same rule is checked exactly for ``slot_error``.
+
 First layouts
 -------------
 
