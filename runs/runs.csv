@@ -14,3 +14,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 12_release,2026-12-25,09a682a (RTL 5d2f725),whole sign-off --release (pass),12.4,0,8.1,0,0,20536,116349,69.9
 13_eco1_hold_miss,2026-12-25,0cad7c4 (RTL 5d2f725 with the ECO 1 patch),ECO 1 routed on run 12; sign-off slack fails on hold,11.3,0,-12.5,0,0,20541,116394,69.9
 13_eco1,2026-12-25,29a47b4 (RTL 5d2f725 with the ECO 1 patch),ECO 1 routed on run 12; whole sign-off --record (pass),10.8,0,8.1,0,0,20541,116396,69.9
+14_release_1_1,2026-12-25,fe3bf5a (RTL 5d2f725 with the ECO 1 patch),whole sign-off --release of both configurations (pass),10.8,0,8.1,0,0,20541,116396,69.9
