@@ -84,4 +84,4 @@ eco1-checks: eco1-synth $(ECO1_RESULTS)/6_final.gds
 
 eco1-equivalence: eco1-synth $(ECO1_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory equivalence $(ECO1_CHECK_VARS) EQ_STAGE=final \
-		EQ_BUILD=$(ECO1_BUILD)/checks/eqcheck RTL_FILES="$(ECO1_RTL_FILES)"
+		EQ_BUILD=$(ECO1_BUILD)/checks/equivalence RTL_FILES="$(ECO1_RTL_FILES)"

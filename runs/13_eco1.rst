@@ -91,9 +91,7 @@ Own checks and proof
 On the ECO's final layout every own check passed: SLVT share 17.93%, stage spread
 8.7 ps, at most 19 loads on a copy, the clock report, the scan shift through all 17
 chains (chain 16 now 55 flops) and the reset simulation of the patched RTL and its
-netlist. ``make eco1-equivalence`` proved the ECO's netlist equal to the patched RTL::
-
-   Verdict: EQUIVALENT (exit 0)
+netlist. ``make eco1-equivalence`` proved the ECO's netlist equal to the patched RTL (exit 0, a full proof with ``scan_en`` held at 0).
 
 Record
 ------
