@@ -104,6 +104,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_BUILD)/final.sum
 # RUN_NAME of the top Makefile, names the recorded run in the first line of
 # the committed views and of the constraints.
 VIEWS_RUN = $(RUN_NAME)
+VIEWS_SDC_DIR ?= constraints
 VIEWS_INPUTS = flow/views.tcl flow/views_sdc.tcl flow/views_check.tcl flow/pin_order.txt scripts/pin_summary.py
 VIEWS_ENV = DESIGN_NAME=$(DESIGN) RESULTS_DIR=$(FLOW_RESULTS) VIEWS_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
 
@@ -111,7 +112,7 @@ VIEWS_ENV = DESIGN_NAME=$(DESIGN) RESULTS_DIR=$(FLOW_RESULTS) VIEWS_DIR=$(VIEWS_
 views: $(VIEWS_DIR)/pins.txt
 
 $(FLOW_BUILD)/views.sum: $(FLOW_RESULTS)/6_final.gds FORCE
-	$(call fingerprint,$(addprefix $(FLOW_RESULTS)/6_final.,odb gds def v) $(wildcard constraints/*.sdc) \
+	$(call fingerprint,$(addprefix $(FLOW_RESULTS)/6_final.,odb gds def v) $(wildcard $(VIEWS_SDC_DIR)/*.sdc) \
 		$(VIEWS_INPUTS),$(PNR_VERSION) run $(VIEWS_RUN))
 
 # The pin table is written last, once the views have been read back, so a
@@ -122,12 +123,12 @@ $(VIEWS_DIR)/pins.txt: $(FLOW_BUILD)/views.sum
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
 	cp flow/pin_order.txt $(VIEWS_DIR)/$(DESIGN)_pin_order.txt
 	for corner in slow fast; do \
-		$(VIEWS_ENV) VIEW_CORNER=$$corner VIEWS_RUN=$(VIEWS_RUN) FUNC_SDC=constraints/func.sdc \
+		$(VIEWS_ENV) VIEW_CORNER=$$corner VIEWS_RUN=$(VIEWS_RUN) FUNC_SDC=$(VIEWS_SDC_DIR)/func.sdc \
 		$(PNR_RUN) flow/views.tcl > $(FLOW_BUILD)/views_$$corner.log 2>&1 \
 			|| { tail -20 $(FLOW_BUILD)/views_$$corner.log; echo "FAIL: views at the $$corner corner"; exit 1; }; \
 	done
 	for mode in func shift; do \
-		$(VIEWS_ENV) VIEW_MODE=$$mode VIEWS_RUN=$(VIEWS_RUN) MODE_SDC=constraints/$$mode.sdc \
+		$(VIEWS_ENV) VIEW_MODE=$$mode VIEWS_RUN=$(VIEWS_RUN) MODE_SDC=$(VIEWS_SDC_DIR)/$$mode.sdc \
 		$(PNR_RUN) flow/views_sdc.tcl > $(FLOW_BUILD)/views_$$mode.log 2>&1 \
 			|| { tail -20 $(FLOW_BUILD)/views_$$mode.log; echo "FAIL: constraints of mode $$mode"; exit 1; }; \
 	done

@@ -8,6 +8,7 @@ CHECK_BUILD := build/checks
 CHECK_DIR = $(CHECK_BUILD)/$(CHECK_STAGE)
 CHECK_MODES ?= func shift
 CHECK_CORNERS ?= slow fast
+CHECK_SDC_DIR ?= constraints
 RESET_STAGES ?= rtl synth
 DESIGN_JSON ?= design.json
 OWN_CHECKS := vt-share stage-balance dup-table clock-report scan-shift reset-sim
@@ -28,7 +29,7 @@ endif
 # They only read the flow's results: no check depends on a target of the flow,
 # so running one never redoes a layout stage.
 CHECK_PNR = $(subst -threads $(TOOL_THREADS),-threads $(CHECK_THREADS),$(PNR_RUN))
-CHECK_RUN = STAGE=$(CHECK_STAGE) CHECK_DIR=$(CHECK_DIR) FLOW_RESULTS=$(FLOW_RESULTS) \
+CHECK_RUN = STAGE=$(CHECK_STAGE) CHECK_DIR=$(CHECK_DIR) FLOW_RESULTS=$(FLOW_RESULTS) SDC_DIR=$(CHECK_SDC_DIR) \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_PNR)
 
 # Logs the whole output of a check, shows it, and keeps its exit status.

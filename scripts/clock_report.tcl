@@ -1,55 +1,10 @@
 source [file join [file dirname [info script]] stage_load.tcl]
 
-# Pins of the clock network below a source: inputs and outputs of buffers,
-# inverters and gates, and the clock pins of registers and macros
-proc tree_pins {source} {
-    set found [list $source]
-    set drivers [list $source]
-    while {[llength $drivers]} {
-        set drivers [lassign $drivers driver]
-        set net [get_nets -quiet -of_objects $driver]
-        if {$net eq ""} continue
-        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-            if {![llength [get_property $pin clocks]]} continue
-            lappend found $pin
-            set cell [$pin instance]
-            if {![get_property $cell is_clock_gate]
-                && ([get_property $cell is_sequential] || [get_property $cell is_memory]
-                    || [get_property $cell is_macro])} continue
-            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-                if {[llength [get_property $output clocks]]} {
-                    lappend found $output
-                    lappend drivers $output
-                }
-            }
-        }
-    }
-    return $found
-}
-
-proc slew_of {pin} {
-    expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
-}
+source [file join [file dirname [info script]] clock_tree_pins.tcl]
 
 # CLOCK PATH SLEW LIMITS
-# The SDC is written back as the timer holds it, so a limit set in any file
-# it sources is found. Edge limits are kept apart.
-set written $check_dir/clock_limits_${mode}_$corner.sdc
-write_sdc $written
-set limits {}
-set stream [open $written]
-foreach line [split [read $stream] \n] {
-    if {![string match "set_max_transition*" $line]} continue
-    if {![regexp -- {-clock_path} $line]} continue
-    if {![regexp {^set_max_transition\s+(.*?)\s+([0-9.eE+-]+)\s+\[get_clocks \{?([^\]\}]+)\}?\]\s*$} $line -> flags value names]} {
-        error "unread slew limit: $line"
-    }
-    set edges [expr {[string match *-rise* $flags] ? "rise" : [string match *-fall* $flags] ? "fall" : "rise fall"}]
-    foreach name $names {
-        foreach edge $edges { dict set limits $name $edge $value }
-    }
-}
-close $stream
+# Edge limits are kept apart.
+set limits [clock_slew_limits $check_dir/clock_limits_${mode}_$corner.sdc]
 
 puts "clock report, $stage, $corner corner, $mode mode"
 set failed 0
@@ -103,16 +58,40 @@ foreach clock [lsort [lmap clock [all_clocks] { get_full_name $clock }]] {
         }
         if {[llength $excess]} {
             incr over
-            if {$over <= 20} { puts "FAIL $clock slew at [get_full_name $pin]: [join $excess {, }]" }
+            puts "FAIL $clock slew at [get_full_name $pin]: [join $excess {, }]"
         }
     }
     puts [format "%s tree pins %d, worst slew %.1f ps at %s" $clock [llength $pins] $worst_slew $worst_pin]
     if {[dict exists $limits $clock]} {
-        puts "$clock clock path slew limit [dict get $limits $clock]: $over pins over"
+        set bound [lsort -unique [dict values [dict get $limits $clock]]]
+        puts "$clock clock path slew limit [join $bound /] ps: $over pins over"
         if {$over} { set failed 1 }
     } else {
         puts "$clock has no clock path slew limit in the SDC"
     }
+}
+
+# SRAM CLOCK PINS
+# Each macro's clock gate, found through buffers and inverters, and its
+# advance: the mean arrival of the registers below the net that fed it before
+# the tree was built, less its own arrival.
+foreach inst [sram_instances] {
+    set iterm [$inst findITerm clk]
+    set pin [get_pins "[$inst getName]/clk"]
+    set property [odb::dbStringProperty_find $inst clock_net]
+    set advance "unknown"
+    if {$property ne "NULL"} {
+        set root [[ord::get_db_block] findNet [$property getValue]]
+        if {$root ne "NULL"} {
+            set arrivals [lmap sink [registers_below $root] { get_property $sink arrival_max_rise }]
+            if {[llength $arrivals]} {
+                set mean [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals]}]
+                set advance [format %.1f [expr {$mean - [get_property $pin arrival_max_rise]}]]
+            }
+        }
+    }
+    puts [format "sram %s gate %s advance %s ps slew %.1f ps" [get_full_name $pin] [gate_above $iterm] $advance \
+        [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]]
 }
 
 if {$failed} {

@@ -22,7 +22,7 @@ if {![file isfile $database]} {
 read_db $database
 
 # LIBRARIES
-set corners {slow SS fast FF}
+set corners {slow SS typical TT fast FF}
 if {![dict exists $corners $corner]} {
     error "unknown corner '$corner': one of [dict keys $corners]"
 }
@@ -42,7 +42,7 @@ foreach library $libraries {
 # CONSTRAINTS
 # After the tree the port budgets count from the mean clock arrival, as in
 # sign-off, and every clock is propagated.
-set sdc [setting SDC constraints/$mode.sdc]
+set sdc [setting SDC [setting SDC_DIR constraints]/$mode.sdc]
 if {![file isfile $sdc]} {
     error "no SDC $sdc for mode $mode"
 }
