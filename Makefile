@@ -14,6 +14,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include tools/equivalence.mk
 include eco/eco1.mk
+include eco/eco2.mk
 
 # TESTS
 # The command that CI and the README name: the locked limits, the design
