@@ -19,20 +19,26 @@ include eco/eco2.mk
 # TESTS
 # The command that CI and the README name: the locked limits, the design
 # description, every bench run, coverage and the mutants, on the release 1.0
-# RTL and on the RTL patched by ECO 1, side by side.
+# RTL, on the RTL and bench patched by ECO 1 and on the bench of ECO 2, side by
+# side.
 ECO1_CONFIG := signoff/$(DESIGN)_eco1.toml
+ECO2_CONFIG := signoff/$(DESIGN)_eco2.toml
 TEST_GROUPS := lock,design,bench,coverage,mutants
 
-test: model eco1-src
+test: model eco1-src eco2-src
 	@mkdir -p build/signoff
 	@signoff run $(SIGNOFF_CONFIG) --only $(TEST_GROUPS) --out build/signoff/test > build/signoff/test.log 2>&1 & \
 	release=$$!; \
-	signoff run $(ECO1_CONFIG) --only $(TEST_GROUPS) --out build/signoff/eco1_test > build/signoff/eco1_test.log 2>&1; \
-	eco=$$?; \
+	signoff run $(ECO1_CONFIG) --only $(TEST_GROUPS) --out build/signoff/eco1_test > build/signoff/eco1_test.log 2>&1 & \
+	eco1=$$!; \
+	signoff run $(ECO2_CONFIG) --only $(TEST_GROUPS) --out build/signoff/eco2_test > build/signoff/eco2_test.log 2>&1; \
+	eco2=$$?; \
 	wait $$release; \
 	status=$$?; \
-	cat build/signoff/test.log build/signoff/eco1_test.log; \
-	[ $$status -eq 0 ] && [ $$eco -eq 0 ]
+	wait $$eco1; \
+	eco1_status=$$?; \
+	cat build/signoff/test.log build/signoff/eco1_test.log build/signoff/eco2_test.log; \
+	[ $$status -eq 0 ] && [ $$eco1_status -eq 0 ] && [ $$eco2 -eq 0 ]
 
 model:
 	$(PYTHON) -m pytest -q model
@@ -50,17 +56,19 @@ check-floorplan: $(FLOW_RESULTS)/3_place.def
 # SIGNOFF_ARGS passes options such as --release or --record to the run.
 SIGNOFF_ARGS ?=
 
-# Release 1.0 and then ECO 1: each one's views, its whole sign-off and the
-# project's own checks on its final layout, which run even when sign-off
-# fails. The duplicate table of the release 1.0 layout is copied into runs/,
-# where it is committed after a recorded run.
-signoff: final views eco1 eco1-views
+# Release 1.0, ECO 1 and ECO 2 in turn: each one's views, its whole sign-off
+# and the project's own checks on its final layout, which run even when
+# sign-off fails. The duplicate table of the release 1.0 layout is copied into
+# runs/, where it is committed after a recorded run.
+signoff: final views eco1 eco1-views eco2 eco2-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final || status=1; \
 	cp $(CHECK_BUILD)/final/dup_table.txt runs/dup_table.txt || status=1; \
 	signoff run $(ECO1_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/eco1_full || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	signoff run $(ECO2_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/eco2_full || status=1; \
+	$(MAKE) --no-print-directory eco2-checks || status=1; \
 	exit $$status
 
 clean:
