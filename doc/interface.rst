@@ -167,10 +167,11 @@ address  name        type  reset   bits
 
 Other addresses read zero and ignore writes. ``slot_error`` is set by a window beat for
 another slot than the one being filled, at the ``clk`` edge that transfers the beat, and
-``rec_overflow`` by a ``rec_`` beat that found the queue full. Both stay set until a core
-reset or a clear from the ring. ``STATUS`` reaches the ring through a continuous
-snapshot, at most 300 ns old. After a ring reset ``STATUS`` reads zero until the first
-snapshot lands, five to ten ring cycles after ``ring_rst_n`` rises.
+``rec_overflow`` by a ``rec_`` beat that finds the queue full, at the second ``clk`` edge
+after the edge that takes the beat. Both stay set until a core reset or a clear from the
+ring. ``STATUS`` reaches the ring through a continuous snapshot, at most 300 ns old.
+After a ring reset ``STATUS`` reads zero until the first snapshot lands, five to ten ring
+cycles after ``ring_rst_n`` rises.
 
 Release 1.0 has ``STATUS`` read only, with both flags sticky until a core reset. From
 release 1.1 bits 0 and 1 are write-one-to-clear: a write to ``STATUS`` with data bit 0
