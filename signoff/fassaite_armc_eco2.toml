@@ -86,15 +86,23 @@ build = "sed -i '0,/^macro .* gate g_lane/s/ gate g_lane[^ ]*/ gate u_fill.other
 command = "make eco2-gates"
 says = "FAIL gate of"
 
+# Window fill's group gate held open, as sign-off's mutant of its enable:
+# the bound gate check fails.
+[[fault]]
+name = "window_fill_gate_open"
+build = "make eco2-src && sed -i 's/.enable  (queue_busy | template_busy | rst)/.enable  (1 | rst)/' build/eco1/src/rtl/armc_window_fill.sv"
+command = "make eco2-gate-check"
+says = "FAIL gate check in run"
+
 # RELEASE 1.1 LAYOUT
 # ECO 2 starts from the routed release 1.1 layout and keeps its pins, pin
 # order, outline and the place of every cell. The fillers are taken out so the
-# new buffers find sites, and the layout is filled again around them.
+# new buffers find sites, and the layout is filled again around them. The
+# check does not count filler cells, and it fails an except entry that matches
+# no change, so the fillers are not listed.
 [frozen]
 start = "build/flow/results/asap7/fassaite_armc/eco1/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fillers are removed before the new clock and repair buffers are placed and put back after them, so their places change and are not part of the layout"
 
 # ECO SIZE
 # From the plan: eleven clock buffers, one on the input net of each driver
