@@ -74,8 +74,8 @@ set start_cells [dict keys $before]
 source $::env(ECO_PLAN)
 
 # NEW BUFFERS
-# Each takes its loads off the planned net. A split buffer hangs on the
-# driver's input net; a repeater on the planned net itself.
+# Each takes its loads off the planned net and hangs on the input net of the
+# net's driver.
 set created {}
 set index 0
 foreach entry $eco_plan {
@@ -93,11 +93,8 @@ foreach entry $eco_plan {
         if {$inst eq "NULL"} { error "ECO: planned load $load is not in the release 1.1 layout" }
         lappend load_iterms [pin_on $inst $net_name]
     }
-    switch $means {
-        split { set input_net [[clock_input $driver] getNet] }
-        repeater { set input_net $net }
-        default { error "ECO: unknown means $means" }
-    }
+    if {$means ne "split"} { error "ECO: unknown means $means" }
+    set input_net [[clock_input $driver] getNet]
     incr index
     set name "eco2_clock_$index"
     set inst [odb::dbInst_create $block $cell $name]

@@ -2,15 +2,12 @@
 # clock path slew limit at the slow corner, from the measurement of the
 # release 1.1 layout (eco/eco2/measure_1_1.txt), and the means for each.
 #
-# Each entry: {means net loads fraction master reason}
-#   split     a second buffer of the driver's size on the driver's own input
-#             net takes the listed loads, so no register gains a tree level;
-#             it stands at the given fraction of the way from the driver
-#             towards the loads' centre.
-#   repeater  a clock buffer on the net takes the listed loads, at the given
-#             fraction of the way from the driver to their centre, so that
-#             the shorter wire and the sharper edge pay for the stage's delay.
-# The loads are the tree pins' cells as the release 1.1 database names them.
+# Each entry: {means net loads fraction master reason}. The only means is a
+# split: a second buffer on the driver's own input net takes the listed loads,
+# so no register or macro changes its depth in the tree. It stands at the given
+# fraction of the way from the driver towards the loads' centre, and is of the
+# driver's size unless a master is named. The loads are the tree pins' cells as
+# the release 1.1 database names them.
 set eco_plan {
     {split clknet_leaf_0_clk
         {clkbuf_leaf_2_clk clkbuf_leaf_3_clk g_lane\[1\].u_lane.u_clock_gate.u_icg} 0.25 driver
