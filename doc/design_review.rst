@@ -219,3 +219,56 @@ twice. A ring reset in any cycle of a round applies or drops the loaded clear. A
 the clear's cycle wins, and scan shift bypasses the new logic. The clear's route from the
 ring node to the flags was not checked against 709 ps in the review, since the plan gave
 no placement for it; the ECO's layout meets it (specification, section ECO 1).
+
+ECO 2 review
+------------
+
+The change of release 1.2 (a 70 ps clock path slew limit, specification section ECO 2)
+was reviewed against the whole plan and the requirements before the ECO was built. The
+release 1.1 layout was then measured under the limit, and the plan was made again from
+that list, since it named register-tree nets as well as the SRAM branches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A lane macro's new buffer stage takes its advance from about 80 to 60 ps at SS,
+       which is under 42 ps at FF against 63 ps of input hold, uncertainty and derate,
+       so hundreds of address and write-data pins need hold buffers.
+     - serious
+     - Each macro's advance at SS stays within 10 ps of release 1.1, and a hold fix on
+       an SRAM input stops the ECO. A buffer on lane 1's SRAM clock wire cost 19 to
+       21 ps of advance, so that branch was planned again: its clock buffers hang on a
+       second driver beside the lane root's driver, at the same depth.
+     - ``make eco2-macros`` (advance at SS and input hold at FF of each macro, before
+       and after, failing over 10 ps); sign-off ``slack`` on the ECO layout; run record
+       of ECO 2
+   * - C2
+     - Moving a tap nearer the root can cross the lane's clock gate, which clocks the
+       macro while the lane is gated, and brings the long wire back.
+     - serious
+     - No tap moves nearer the root and no SRAM clock crosses a gate. The new drivers
+       hang on the input net of the driver they split, which is below the same gate.
+     - ``make eco2-gates`` (each SRAM clock pin's gate against release 1.1's, planted
+       fault ``sram_gate``); equivalence of the ECO netlist with release 1.1's patched
+       RTL; sign-off ``gatesim`` on the ECO netlist
+   * - C3
+     - Ordinary repair sizes cells first, which the ECO forbids, and goals fixed from the
+       failing pins alone leave no room for repair buffers.
+     - medium
+     - Repair inserts buffers only, on the data nets of missing paths that start or end
+       below a net the ECO changed, with every other cell and net untouchable. The goals
+       come from the plan with an allowance of eight repair buffers, and more stops the
+       ECO.
+     - ``fassaite_armc_eco2`` groups ``frozen`` and ``goals``; repair counts in the run
+       record of ECO 2
+
+Not shown by the review, and measured on the ECO layout instead: the port registers'
+distance from the mean arrival after the roots lose load, and the upper end of the
+advance window.

@@ -232,6 +232,40 @@ flops join it, so test patterns for 1.1 must come from 1.1's netlist. The bounda
 budgets, clocks and resets are those of release 1.0. The ECO adds 53 cells to 116,349
 and moves none, so the power and IR figures above carry over as estimates for 1.1.
 
+ECO 1 on the routed release 1.0 layout added 53 cells (45 of the 47 copied cells, four
+scan flops, three hold buffers and one repair buffer), removed 6 swept cells, and moved or
+resized none; 122 nets were routed again. Setup at SS went from +12.4 to +10.8 ps and hold
+at FF stayed at +8.1 ps (run 14).
+
+Release 1.2
+-----------
+
+Release 1.2 is ECO 2 on the routed layout of release 1.1. Its function and ports are those
+of release 1.1. Its constraints carry a clock path slew limit of 70 ps on both clocks in
+both modes (``set_max_transition -clock_path 70 [all_clocks]``), 10% of the core period
+rounded down, which every pin of both clock trees meets at SS, TT and FF. A top level
+that times the block flat, or that builds its own tree towards ``clk``, should keep the
+same limit on the block's clock ports.
+
+ECO 2 adds eleven clock buffers to the tree and four repair buffers, and moves or resizes
+no cell. Every SRAM macro keeps its clock gate, and its clock advance at SS stays within
+10 ps of release 1.1's. The boundary budgets, resets and scan chains are those of release
+1.1. The clock latency at the ports changes by a few picoseconds, so a top level must
+take release 1.2's timing models rather than release 1.1's.
+
+``make eco2-views`` writes release 1.2's hand-off set under ``build/eco2/views/`` from the
+ECO's database and the patched constraints:
+
+=============================  ===============================================================
+view                           release 1.2
+=============================  ===============================================================
+abstract (LEF)                 equal to release 1.0's, line for line
+timing models (SS, FF)         rebuilt from the ECO's extraction, committed in ``views/eco2/``;
+                               release 1.0's and 1.1's stay in ``views/`` and ``views/eco1/``
+constraints (func, shift)      release 1.1's with the clock path slew limit
+GDS, netlist, SPEF, pin order  rebuilt; the netlist holds the new clock and repair buffers
+=============================  ===============================================================
+
 Rebuilding the views
 --------------------
 
@@ -239,7 +273,8 @@ From a clean checkout::
 
    make views          # the flow from synthesis to the final layout if needed, then the views
    make eco1-views     # ECO 1 on that layout, then release 1.1's views
-   make signoff        # both releases' views, their whole sign-offs and the own checks
+   make eco2-views     # ECO 2 on release 1.1's layout, then release 1.2's views
+   make signoff        # every release's views, its whole sign-off and the own checks
 
 A flow stage is redone only when the content of its inputs has changed, and
 ``RUN_NAME`` names the run in the first line of the generated views. In the sign-off the

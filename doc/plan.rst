@@ -589,3 +589,87 @@ duplicate table, IR drop and the abstract belong to release 1.0 and carry over, 
 ECO adds 51 cells to 116,349 and moves none. Setup and hold slack, the cell counts, the
 timing models and the clock report are measured again on the ECO's layout and belong to
 release 1.1. The README's table says which release each figure comes from.
+
+ECO 2: clock path slew limit
+----------------------------
+
+Releases 1.0 and 1.1 set no slew limit on clock paths. Sign-off's bar reads register
+clock pins at TT only, where the tree meets 60 ps, but the slowest pins of the tree are the
+inputs of buffers, clock gates and the SRAM clock buffers. Release 1.2 adds the limit to
+the constraints and mends the routed release 1.1 tree to meet it, with no change of
+function and no cell moved.
+
+Limit
+~~~~~
+
+The limit is 10% of the 709 ps core period, rounded down, so 70 ps. It is set on both
+clocks in both modes (``set_max_transition -clock_path 70 [all_clocks]``) by a patch to a
+copy of the constraints, and holds at every pin of both trees at every corner. The ECO
+builds every net that it creates or changes to at most 60 ps at SS. The clock report
+reads the limit back from the timer's constraints at SS, TT and FF in both modes, and
+``make signoff`` fails on any pin over it.
+
+Cause
+~~~~~
+
+Under the limit the release 1.1 layout has 60 tree pins over at SS, 45 at TT and 15 at
+FF, the same in both modes, on seven nets. The worst is 105.7 ps at the input of lane 1's
+odd window macro's clock buffer.
+
+==============================  ======  ==========  ===========  ==========================
+net (driver)                    loads   wire (um)   pins over    worst at SS
+==============================  ======  ==========  ===========  ==========================
+``clk`` root (BUFx16f)          7       391         7            91.3 ps, lane 4 gate
+lane 1 root (BUFx16f)           6       265         5            105.7 ps, SRAM buffer
+lane 3 root (BUFx16f)           5       224         1            70.2 ps
+lane 4 root (BUFx16f)           8       291         5            86.8 ps
+lane 4 branch (BUFx12f)         26      146         27           98.8 ps
+``clk`` branch (BUFx16f)        6       202         1            71.5 ps
+expansion root (BUFx16f)        14      345         14           92.7 ps
+==============================  ======  ==========  ===========  ==========================
+
+The long nets already run on M6 and M7. Their drivers see 39 to 73 fF, which alone gives
+46 to 90 ps at the driver, and up to 140 um of wire adds 20 to 40 ps at the far loads. The
+tree was built and repaired against Liberty's slew limits only, with no clock path limit
+in the constraints, and the SRAM clock hook weighs arrival and distance but not slew, so
+lane 1's macros hang on the far ends of their lane root. Only two of the pins are SRAM branch pins, so the plan was made
+again from the measured list rather than for the SRAM branches alone.
+
+Means
+~~~~~
+
+Each failing net is split. A second buffer of the driver's size hangs on the driver's own
+input net, a quarter of the way towards the loads that it takes, so that every register
+and macro keeps its depth in the tree and the skew that the tree builder balanced moves
+little. The ``clk`` root and lane 1's root take two new drivers each and expansion's root
+three, so eleven buffers are added in all. Expansion's new drivers and lane 1's macro
+driver hang on a clock gate's output and stand a tenth to a seventh of the way out, since
+the gates are small cells and a long input wire would put the gate's own output over the
+limit.
+
+* Lane 1's window macros. A clock buffer halfway along the wire to their clock buffers
+  was tried first and cost 19 to 21 ps of advance at SS, which breaks the 10 ps rule, so
+  their clock buffers hang on a second driver beside the lane root's driver. Routing the
+  wire on M5 to M7 gains nothing, as it is already on M6 and M7, and a smaller SRAM clock
+  buffer saves under 2 fF of a 48 fF net.
+* No tap moves nearer the root, and every SRAM clock pin keeps its release 1.1 gate.
+* After the edits, repair inserts buffers only, on the data nets of paths that miss and
+  start or end below a changed net. Setup is repaired in a session with the SS libraries
+  and hold in one with the FF libraries, since a session with both corners loaded timed
+  neither correctly. The allowance is eight buffers.
+
+Macros
+~~~~~~
+
+Each macro's advance (the mean arrival of the registers below the net that fed it before
+the tree was built, less its own clock arrival) stays within 10 ps of release 1.1 at SS,
+and its input hold at FF stays positive. ``make eco2-macros`` checks both; the run record
+of ECO 2 gives the table.
+
+Figures of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Throughput, latency, the floorplan, utilization, the SLVT share, the duplicate table, IR
+drop and the abstract carry over from release 1.0, and the function from release 1.1. The
+clock report, setup and hold slack, port skew, stage balance, the cell counts, power and
+the timing models are measured again on the ECO's layout and belong to release 1.2.
