@@ -15,3 +15,6 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 13_eco1_hold_miss,2026-12-25,0cad7c4 (RTL 5d2f725 with the ECO 1 patch),ECO 1 routed on run 12; sign-off slack fails on hold,11.3,0,-12.5,0,0,20541,116394,69.9
 13_eco1,2026-12-25,29a47b4 (RTL 5d2f725 with the ECO 1 patch),ECO 1 routed on run 12; whole sign-off --record (pass),10.8,0,8.1,0,0,20541,116396,69.9
 14_release_1_1,2026-12-25,fe3bf5a (RTL 5d2f725 with the ECO 1 patch),whole sign-off --release of both configurations (pass),10.8,0,8.1,0,0,20541,116396,69.9
+15_eco2_trial_split,2026-12-25,scratch copy of the ECO 2 script (RTL 5d2f725 with the ECO 1 patch),ECO 2 trial 3 on run 14: no tree pin over; own one-corner timing before repair,-1.5,,-15.8,0,,,,
+15_eco2_trial_repeater,2026-12-25,scratch copy of the ECO 2 script (RTL 5d2f725 with the ECO 1 patch),ECO 2 trial 5 on run 14: lane 1 macros 19 to 21 ps less advance (C1); own one-corner timing,2.8,,2.2,0,,,,
+15_eco2,2026-12-25,832ba90 (RTL 5d2f725 with the ECO 1 patch),ECO 2 routed on run 14; whole sign-off --record (pass),5.8,0,0.6,0,0,20545,116411,69.9

@@ -45,3 +45,26 @@ fassaite_armc_eco1,uni16_latency_excess,17.8
 fassaite_armc_eco1,uni16_latency_spread,0
 fassaite_armc_eco1,uni16_rate_excess,0.8
 fassaite_armc_eco1,wire_length_um,968837
+fassaite_armc_eco2,bench_bi16_interval,104
+fassaite_armc_eco2,bench_bi16_latency_max,125
+fassaite_armc_eco2,bench_bi16_latency_min,125
+fassaite_armc_eco2,bench_lanes,5
+fassaite_armc_eco2,bench_uni16_interval,52
+fassaite_armc_eco2,bench_uni16_latency_max,69
+fassaite_armc_eco2,bench_uni16_latency_min,69
+fassaite_armc_eco2,cell_area_um2,20544.8
+fassaite_armc_eco2,core_area_um2,58051.3
+fassaite_armc_eco2,die_area_um2,59161.1
+fassaite_armc_eco2,excepted_endpoints,88
+fassaite_armc_eco2,exceptions,9
+fassaite_armc_eco2,hold_slack_ns,0.000618
+fassaite_armc_eco2,max_delays_ns,10.709
+fassaite_armc_eco2,period_ns,0.709
+fassaite_armc_eco2,power_mw,148.408
+fassaite_armc_eco2,setup_slack_ns,0.005835
+fassaite_armc_eco2,synth_cells,102448
+fassaite_armc_eco2,timed_endpoints,126452
+fassaite_armc_eco2,uni16_latency_excess,17.8
+fassaite_armc_eco2,uni16_latency_spread,0
+fassaite_armc_eco2,uni16_rate_excess,0.8
+fassaite_armc_eco2,wire_length_um,969072
