@@ -173,6 +173,13 @@ The worst hold path at FF is a scan link from lane 4 into lane 3
 6 ps and so left alone; sign-off reads +0.6 ps there. The goals were set from the plan
 before this run and were not changed after it.
 
+The new checks were each seen to fail on a bad input: the clock report on the release 1.1
+layout (above), the gate comparison with one macro's recorded gate changed (``FAIL gate of
+g_lane\[0\].u_lane.u_win_even.u_ram``), the macro table with its bar for changed nets
+lowered to 50 ps (13 nets reported over), and the window fill gate check with the gate's
+enable held at 1 (``ERROR: ... window fill's gated clock rose with the rec_ queue and the
+template idle``). Sign-off plants the first, second and fourth as faults (3 of 3 caught).
+
 What was not checked
 --------------------
 
