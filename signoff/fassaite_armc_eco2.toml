@@ -85,6 +85,7 @@ name = "sram_gate"
 build = "sed -i '0,/^macro .* gate g_lane/s/ gate g_lane[^ ]*/ gate u_fill.other_gate/' eco/eco2/measure_1_1.txt"
 command = "make eco2-gates"
 says = "FAIL gate of"
+needs = ["build/flow/results/asap7/fassaite_armc/eco2/6_final.odb"]
 
 # Window fill's group gate held open, as sign-off's mutant of its enable:
 # the bound gate check fails.
