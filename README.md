@@ -19,10 +19,10 @@ Figures are from run 16, `make signoff SIGNOFF_ARGS=--release` from a clean chec
 on it, wrote every release's views and ran the whole sign-off of all three configurations
 (`runs/16_release_1_2.rst`). Releases 1.0 and 1.1 passed there. Release 1.2's sign-off
 failed one group, `faults`, because an own check's clean run lacked a report that the own
-checks write later; its layout, timing and every other group passed with run 15's
-figures, and run 15 passed the whole sign-off on the same layout. The block is one level, so there is no
-flat timing of a hierarchy. The column "release" says which layout a figure belongs to;
-a figure of 1.0 carries over to the later releases unless they have their own.
+checks write later; its layout, timing and every other group passed with run 15's figures,
+and run 15 passed the whole sign-off on the same layout. The block is one level, so there
+is no flat timing of a hierarchy. The column "release" says which layout a figure belongs
+to; a figure of 1.0 carries over to the later releases unless they have their own.
 
 | target | limit | measured | release |
 |---|---|---|---|
@@ -94,12 +94,14 @@ RTL (frozen at 5d2f725), the testbench, constraints for both modes, the flow fro
 synthesis to a routed and merged GDS with scan, clock tree and repair at both corners, the
 hand-off views, and ECOs 1 and 2 with their own sign-off configurations, `[frozen]` tables
 and goals. ECO 2 adds the limit, the measurement of release 1.1 that planned it
-(`eco/eco2/measure_1_1.txt`), review rows C1 to C3 and their checks, the
-`rec_overflow` set edge in the interface specification, and CI within about 30 minutes.
-Releases 1.0 and 1.1 pass the whole sign-off at the release bars again in run 16, and release 1.2 passed it in run 15. The own checks (SLVT share, stage balance, duplicate table, clock report,
-scan shift through all 17 chains, four-state reset simulation, and for 1.2 the SRAM
-gates and advance, the changed nets' slew and window fill's gate) pass on each final
-layout, and each is shown to fail on a bad input by a fault that sign-off plants.
+(`eco/eco2/measure_1_1.txt`), review rows C1 to C3 and their checks, the `rec_overflow`
+set edge in the interface specification, and CI within about 30 minutes. Releases 1.0 and
+1.1 pass the whole sign-off at the release bars again in run 16, and release 1.2 passed
+the whole sign-off, without the release bars, in run 15. The own checks (SLVT share, stage
+balance, duplicate table, clock report, scan shift through all 17 chains, four-state reset
+simulation, and for 1.2 the SRAM gates and advance, the changed nets' slew and window
+fill's gate) pass on each final layout, and each is shown to fail on a bad input, all but
+the macro table by a fault that sign-off plants (`runs/15_eco2.rst`).
 
 Open, with the reason:
 
