@@ -240,8 +240,8 @@ at FF stayed at +8.1 ps (run 14).
 Release 1.2
 -----------
 
-Release 1.2 is ECO 2 on the routed layout of release 1.1. Its function and ports are those
-of release 1.1. Its constraints carry a clock path slew limit of 70 ps on both clocks in
+Release 1.2 is ECO 2 on the routed layout of release 1.1, signed off by run 17. Its
+function and ports are those of release 1.1. Its constraints carry a clock path slew limit of 70 ps on both clocks in
 both modes (``set_max_transition -clock_path 70 [all_clocks]``), 10% of the core period
 rounded down, which every pin of both clock trees meets at SS, TT and FF. A top level
 that times the block flat, or that builds its own tree towards ``clk``, should keep the

@@ -16,6 +16,7 @@ committed LEF and timing model equalled the rebuilt one.
 
 Releases 1.0 and 1.1 pass. Release 1.2 fails one group, ``faults``, so 88a5d9d is not
 release 1.2, and the release run must be made again from a commit with the fix below.
+Run 17 (``runs/17_release_1_2.rst``) did so from 8d2e894 and passed.
 
 Release 1.0
 -----------

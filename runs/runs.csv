@@ -19,3 +19,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 15_eco2_trial_repeater,2026-12-25,scratch copy of the ECO 2 script (RTL 5d2f725 with the ECO 1 patch),ECO 2 trial 5 on run 14: lane 1 macros 19 to 21 ps less advance (C1); own one-corner timing,2.8,,2.2,0,,,,
 15_eco2,2026-12-25,832ba90 (RTL 5d2f725 with the ECO 1 patch),ECO 2 routed on run 14; whole sign-off --record (pass),5.8,0,0.6,0,0,20545,116411,69.9
 16_release_1_2_failed,2026-12-25,88a5d9d (RTL 5d2f725 with the ECO 1 patch),whole sign-off --release of three configurations; 1.0 and 1.1 pass; 1.2 fails faults (sram_gate clean command),5.8,0,0.6,0,0,20545,116411,69.9
+17_release_1_2,2026-12-25,8d2e894 (RTL 5d2f725 with the ECO 1 patch),whole sign-off --release of three configurations (pass),5.8,0,0.6,0,0,20545,116411,69.9

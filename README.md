@@ -14,13 +14,12 @@ the routed layout of the release before.
 The picture is release 1.0's layout (run 12); the cells that the two ECOs add do not show
 at this scale.
 
-Figures are from run 16, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
-88a5d9d with an empty `build/`, which rebuilt release 1.0 from synthesis, built both ECOs
-on it, wrote every release's views and ran the whole sign-off of all three configurations
-(`runs/16_release_1_2.rst`). Releases 1.0 and 1.1 passed there. Release 1.2's sign-off
-failed one group, `faults`, because an own check's clean run lacked a report that the own
-checks write later; its layout, timing and every other group passed with run 15's figures,
-and run 15 passed the whole sign-off on the same layout. The block is one level, so there
+Figures are from run 17, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
+8d2e894 (release 1.2) with an empty `build/`, which rebuilt release 1.0 from synthesis,
+built both ECOs on it, wrote every release's views and ran the whole sign-off of all three
+configurations, with the own checks after each (`runs/17_release_1_2.rst`). All three
+gave SIGNOFF PASS, and every figure equalled those of the runs that first made each
+layout (12, 13 and 15). The block is one level, so there
 is no flat timing of a hierarchy. The column "release" says which layout a figure belongs
 to; a figure of 1.0 carries over to the later releases unless they have their own.
 
@@ -32,7 +31,7 @@ to; a figure of 1.0 carries over to the later releases unless they have their ow
 | bi 16x16 latency, max and min | equal | 125 and 125 | all |
 | bench runs | all pass | 12 of 12 | each |
 | coverage, lines and branches | 90% each | 99.9% and 99.8% | each |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (1.0); 29 of 30, 18 of 20 (1.1 and 1.2) | each |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (1.0; 28 of 30 in runs 14 and 16); 29 of 30, 18 of 20 (1.1 and 1.2) | each |
 | clock | 709 ps at SS | setup WNS +12.4 ps (1.0), +10.8 ps (1.1), +5.8 ps (1.2) | each |
 | hold | 0 ps at every corner | +8.1 ps (1.0), +8.1 ps (1.1), +0.6 ps (1.2) at FF | each |
 | clock path slew, every tree pin | 70 ps at SS, TT and FF (1.2's constraints) | 69.0, 57.0 and 55.2 ps (1.2); 105.7 ps at SS in 1.1, with no limit | 1.2 |
@@ -63,22 +62,23 @@ every output and register, with `scan_en` held at 0.
 
 ## Releases
 
-- **1.2**, not yet released. The candidate is 88a5d9d with the fix 1ad1c88 (a check's
-  input, not the layout), and the release run must be made again. Every pin of both clock
-  trees meets a 70 ps clock path slew limit at SS, TT and FF in both modes (specification,
-  section ECO 2). The release 1.1 tree had 60 pins over at SS on seven nets, up to 105.7
-  ps. ECO 2 splits each of those nets with a second driver on its driver's input net, so
-  no register or macro changes its depth in the tree: 11 clock buffers and 4 repair
-  buffers added (15 of at most 19), none moved or resized, 35 nets routed again. The worst
-  tree slew at SS goes from 105.7 to 69.0 ps, setup at SS from +10.8 to +5.8 ps and hold
-  at FF from +8.1 to +0.6 ps. The bench adds a clear of `rec_overflow` against an overflow
-  on the same edge, and an own check that window fill's gated clock stays still while it
-  is idle.
+- **1.2**, commit 8d2e894, signed off by run 17 (`runs/17_release_1_2.rst`). Every pin of
+  both clock trees meets a 70 ps clock path slew limit at SS, TT and FF in both modes
+  (specification, section ECO 2). The release 1.1 tree had 60 pins over at SS on seven
+  nets, up to 105.7 ps. ECO 2 splits each of those nets with a second driver on its
+  driver's input net, so no register or macro changes its depth in the tree: 11 clock
+  buffers and 4 repair buffers added (15 of at most 19), none moved or resized, 35 nets
+  routed again. The worst tree slew at SS goes from 105.7 to 69.0 ps, setup at SS from
+  +10.8 to +5.8 ps and hold at FF from +8.1 to +0.6 ps. The bench adds a clear of
+  `rec_overflow` against an overflow on the same edge, and an own check that window
+  fill's gated clock stays still while it is idle. Run 16, from 88a5d9d, had failed one
+  group of 1.2 on an own check's missing input (`runs/16_release_1_2.rst`), fixed in
+  1ad1c88.
 - **1.1**, commit fe3bf5a, signed off by run 14 (`runs/14_release_1_1.rst`). `STATUS`
   bits 0 and 1 are write-one-to-clear from the ring (specification, section ECO 1). ECO 1
   copies the cones of six registers into the routed 1.0 database: 53 cells added, 6
   swept, none moved or resized. Run 14's clone lay outside the folder with the locked
-  limits, so its `lock` check read "not applicable".
+  limits, so its `lock` check read "not applicable"; run 17 compared them and passed.
 - **1.0**, commit 09a682a, signed off by run 12 (`runs/12_release.rst`): the whole block
   from RTL to a routed, merged GDS with its hand-off views.
 
@@ -95,9 +95,9 @@ synthesis to a routed and merged GDS with scan, clock tree and repair at both co
 hand-off views, and ECOs 1 and 2 with their own sign-off configurations, `[frozen]` tables
 and goals. ECO 2 adds the limit, the measurement of release 1.1 that planned it
 (`eco/eco2/measure_1_1.txt`), review rows C1 to C3 and their checks, the `rec_overflow`
-set edge in the interface specification, and CI within about 30 minutes. Releases 1.0 and
-1.1 pass the whole sign-off at the release bars again in run 16, and release 1.2 passed
-the whole sign-off, without the release bars, in run 15. The own checks (SLVT share, stage
+set edge in the interface specification, and CI within about 30 minutes. All three releases
+pass the whole sign-off at the release bars in run 17, from a clean checkout of release
+1.2's commit. The own checks (SLVT share, stage
 balance, duplicate table, clock report, scan shift through all 17 chains, four-state reset
 simulation, and for 1.2 the SRAM gates and advance, the changed nets' slew and window
 fill's gate) pass on each final layout, and each is shown to fail on a bad input, all but
@@ -105,17 +105,13 @@ the macro table by a fault that sign-off plants (`runs/15_eco2.rst`).
 
 Open, with the reason:
 
-- Release 1.2 is not signed off at the release bars. Run 16 failed `faults` on
-  `fassaite_armc_eco2` only: the gate comparison read the slow-corner clock report that
-  the own checks write after sign-off, so its clean run found no report. The comparison
-  now runs that report itself (1ad1c88, faults 3 of 3 in run 16's clone), and the whole
-  `make signoff SIGNOFF_ARGS=--release` must be run again from the fixed commit.
 - Hold at FF in release 1.2 is +0.6 ps, on a scan link from lane 4 into lane 3. The ECO's
   hold repair reads that path about 5 ps higher than sign-off does in its one-corner
   session, and left it alone. Setup at SS is +5.8 ps (+10.8 ps in 1.1).
-- Window fill's group gate held open survives sign-off's mutants in every release (1.0:
-  17; 1.1 and 1.2: 17 and 108), because sign-off's bench may not reach inside the design
-  and no port shows the extra clock edges. For 1.2 the own gate check catches it (planted
+- Window fill's group gate held open survives sign-off's mutants in releases 1.1 and 1.2
+  (17 and 108), and in 1.0 (17) whenever sign-off's analysis does not finish in its time
+  (runs 14 and 16; run 17 set both aside without a proof), because sign-off's bench may
+  not reach inside the design and no port shows the extra clock edges. For 1.2 the own gate check catches it (planted
   fault `window_fill_gate_open`); the 1.0 and 1.1 benches stay as released.
 - Other mutants that no bench run shows: the ring request that drops after one ring cycle
   (1.0), and the read of lane 1's even macro during reset (every release).
