@@ -18,10 +18,10 @@ Figures are from run 17, `make signoff SIGNOFF_ARGS=--release` from a clean chec
 8d2e894 (release 1.2) with an empty `build/`, which rebuilt release 1.0 from synthesis,
 built both ECOs on it, wrote every release's views and ran the whole sign-off of all three
 configurations, with the own checks after each (`runs/17_release_1_2.rst`). All three
-gave SIGNOFF PASS, and every figure equalled those of the runs that first made each
-layout (12, 13 and 15). The block is one level, so there
-is no flat timing of a hierarchy. The column "release" says which layout a figure belongs
-to; a figure of 1.0 carries over to the later releases unless they have their own.
+gave SIGNOFF PASS, and every layout, timing and power figure equalled those of the runs
+that first made each layout (12, 13 and 15). The block is one level, so there is no flat
+timing of a hierarchy. The column "release" says which layout a figure belongs to; a
+figure of 1.0 carries over to the later releases unless they have their own.
 
 | target | limit | measured | release |
 |---|---|---|---|
