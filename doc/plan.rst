@@ -658,6 +658,44 @@ limit.
   and hold in one with the FF libraries, since a session with both corners loaded timed
   neither correctly. The allowance is eight buffers.
 
+Implementation on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The measurement script times a routed layout at one corner and mode under the patched
+constraints. It lists every tree pin over the limit by branch, and each macro's clock
+gate, advance and worst slacks. Run on the release 1.1 layout at every corner in both
+modes (``make eco2-measure``), it gives the plan its input, and on the ECO's layout it
+gives ``make eco2-macros`` the figures after the ECO.
+
+The plan has one entry for each new buffer: the means (a split), the net, the loads that
+move to the new buffer by their release 1.1 instance names, its place as a fraction of
+the way from the driver to the loads' centre, and its master (``driver`` for the
+driver's own). ``make eco2`` then works on the routed release 1.1 database in three
+sessions of the flow variant ``eco2``:
+
+#. The tree edits. The new buffers are legalized with every release 1.1 cell locked, and
+   each net whose pins changed is routed again. The session writes
+   ``6_0_eco2_tree.odb`` and the list of clock nets that it made or changed, which the
+   repair and the checks read.
+#. Setup repair. The new buffers are legalized with every other cell locked, and their
+   nets are routed again.
+#. Hold repair, in the same way. This last session also fills the layout and fails if a
+   release 1.1 cell has moved or changed size.
+
+The repair script takes its settings from the environment:
+
+=================  =========================================================================
+setting            meaning
+=================  =========================================================================
+``REPAIR``         ``setup`` or ``hold``
+``REPAIR_MARGIN``  slack aimed for, in ps
+``REPAIR_LIMIT``   buffers that both repair sessions may add in all, past which the ECO stops
+``HOLD_BUFFER``    master of the delay buffers placed at hold ends
+``ECO_IN``         database read
+``ECO_OUT``        database written
+``ECO_FILL``       1 in the last session, which fills the layout
+=================  =========================================================================
+
 Macros
 ~~~~~~
 

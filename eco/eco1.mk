@@ -1,7 +1,3 @@
-# ECO 1: STATUS error flags cleared from the ring, on the routed release 1.0
-# layout. Included by the top Makefile after the flow, the own checks and the
-# equivalence includes, whose targets it runs again on the ECO's files.
-
 ECO1_BUILD := build/eco1
 ECO1_SRC := $(ECO1_BUILD)/src
 ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/tb.patch

@@ -1,4 +1,3 @@
-"""Compare each SRAM clock pin's gate in a clock report with release 1.1's."""
 import sys
 
 

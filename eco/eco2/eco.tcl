@@ -1,8 +1,3 @@
-# ECO 2, first step: the clock tree of the routed release 1.1 layout mended
-# to the 70 ps clock path slew limit by the plan in eco/eco2/plan.tcl, and
-# the touched nets routed again. Writes 6_0_eco2_tree.odb in the flow variant
-# eco2; eco/eco2/repair.tcl takes it from there and judges timing, one
-# corner a session.
 set routed $::env(ECO_FROM)
 set eco $::env(RESULTS_DIR)
 

@@ -1,5 +1,3 @@
-"""Each SRAM macro's gate, advance at SS and input hold at FF, before and after
-ECO 2, and the worst slew at SS on every net that the ECO made or changed."""
 import sys
 
 

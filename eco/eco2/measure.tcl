@@ -1,8 +1,3 @@
-# ECO 2 measurement: the clock tree of a routed layout under the patched
-# constraints, at one corner and mode. It lists every tree pin over the clock
-# path slew limit by branch, and each SRAM macro's clock gate, advance and
-# worst slacks. The ECO's plan input is this report on the release 1.1
-# layout, at both corners and in both modes.
 set scripts [file join [file dirname [info script]] .. .. scripts]
 source [file join $scripts stage_load.tcl]
 source [file join $scripts clock_tree_pins.tcl]

@@ -1,13 +1,3 @@
-# ECO 2 plan: the clock tree nets of release 1.1 with pins over the 70 ps
-# clock path slew limit at the slow corner, from the measurement of the
-# release 1.1 layout (eco/eco2/measure_1_1.txt), and the means for each.
-#
-# Each entry: {means net loads fraction master reason}. The only means is a
-# split: a second buffer on the driver's own input net takes the listed loads,
-# so no register or macro changes its depth in the tree. It stands at the given
-# fraction of the way from the driver towards the loads' centre, and is of the
-# driver's size unless a master is named. The loads are the tree pins' cells as
-# the release 1.1 database names them.
 set eco_plan {
     {split clknet_leaf_0_clk
         {clkbuf_leaf_2_clk clkbuf_leaf_3_clk g_lane\[1\].u_lane.u_clock_gate.u_icg} 0.25 driver

@@ -1,14 +1,3 @@
-# ECO 2, repair step: timing after the mended tree, at one corner a session
-# (hold at the fast corner, setup at the slow one). Buffers are inserted only
-# on the data nets of paths that miss and start or end at a register below a
-# clock net that the ECO made or changed; every release 1.1 cell and every
-# other net is untouchable, so nothing is sized or moved. The new buffers are
-# legalized with all else locked, and their nets routed again.
-#   ECO_IN, ECO_OUT  databases read and written
-#   REPAIR           hold or setup
-#   REPAIR_MARGIN    slack aimed for, ps
-#   REPAIR_LIMIT     most buffers both steps may add together; more stops the ECO
-#   ECO_FILL         1 to fill the layout after the step (the last step)
 set eco $::env(RESULTS_DIR)
 set kind $::env(REPAIR)
 set margin $::env(REPAIR_MARGIN)
