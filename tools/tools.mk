@@ -42,3 +42,12 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS)
 PNR_RUN = $(LAYPNR) -no_init -threads $(TOOL_THREADS) -exit
 PNR_VERSION := $(shell $(LAYPNR) -version)
+
+# TIMING OF THE ECO 3 SESSIONS
+# OpenROAD's extractor and timer, which sign-off uses: the router's own were
+# seen to differ from sign-off's by up to 9 ps on the worst paths of release
+# 1.2 (the run record of ECO 3 has the table). OpenROAD reads the layout as
+# DEF.
+STA_THREADS ?= 4
+STA_RUN = openroad -no_splash -no_init -threads $(STA_THREADS) -exit
+STA_VERSION := $(shell openroad -version 2>/dev/null)
