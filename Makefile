@@ -15,6 +15,7 @@ include scripts/checks.mk
 include tools/equivalence.mk
 include eco/eco1.mk
 include eco/eco2.mk
+include eco/eco3.mk
 
 # TESTS
 # The command that CI and the README name: the locked limits, the design
@@ -23,6 +24,7 @@ include eco/eco2.mk
 # side.
 ECO1_CONFIG := signoff/$(DESIGN)_eco1.toml
 ECO2_CONFIG := signoff/$(DESIGN)_eco2.toml
+ECO3_CONFIG := signoff/$(DESIGN)_eco3.toml
 TEST_GROUPS := lock,design,bench,coverage,mutants
 
 test: model eco1-src eco2-src
@@ -33,12 +35,14 @@ test: model eco1-src eco2-src
 	eco1=$$!; \
 	signoff run $(ECO2_CONFIG) --only $(TEST_GROUPS) --out build/signoff/eco2_test > build/signoff/eco2_test.log 2>&1; \
 	eco2=$$?; \
+	signoff run $(ECO3_CONFIG) --only lock,design --out build/signoff/eco3_test > build/signoff/eco3_test.log 2>&1; \
+	eco3=$$?; \
 	wait $$release; \
 	status=$$?; \
 	wait $$eco1; \
 	eco1_status=$$?; \
-	cat build/signoff/test.log build/signoff/eco1_test.log build/signoff/eco2_test.log; \
-	[ $$status -eq 0 ] && [ $$eco1_status -eq 0 ] && [ $$eco2 -eq 0 ]
+	cat build/signoff/test.log build/signoff/eco1_test.log build/signoff/eco2_test.log build/signoff/eco3_test.log; \
+	[ $$status -eq 0 ] && [ $$eco1_status -eq 0 ] && [ $$eco2 -eq 0 ] && [ $$eco3 -eq 0 ]
 
 model:
 	$(PYTHON) -m pytest -q model
@@ -56,19 +60,28 @@ check-floorplan: $(FLOW_RESULTS)/3_place.def
 # SIGNOFF_ARGS passes options such as --release or --record to the run.
 SIGNOFF_ARGS ?=
 
-# Release 1.0, ECO 1 and ECO 2 in turn: each one's views, its whole sign-off
-# and the project's own checks on its final layout, which run even when
-# sign-off fails. The duplicate table of the release 1.0 layout is copied into
-# runs/, where it is committed after a recorded run.
-signoff: final views eco1 eco1-views eco2 eco2-views
+# Release 1.3 first, then release 1.0, ECO 1 and ECO 2: each one's whole
+# sign-off and the project's own checks on its final layout, which run even
+# when sign-off fails, after every layout and view is built. Each sign-off's
+# wall time, the peak size of its largest process and the machine's peak
+# memory in use, sampled every 5 s, go to build/signoff/NAME.time. The
+# duplicate table of the release 1.0 layout and the spare table of release
+# 1.3 are copied into runs/, where they are committed after a recorded run.
+TIMED = scripts/timed.sh
+
+signoff: final views eco1 eco1-views eco2 eco2-views eco3 eco3-views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
+	$(TIMED) build/signoff/eco3_full.time signoff run $(ECO3_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/eco3_full || status=1; \
+	$(MAKE) --no-print-directory eco3-checks || status=1; \
+	cp $(ECO3_TABLE) runs/spare_table.txt || status=1; \
+	$(TIMED) build/signoff/full.time signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final || status=1; \
 	cp $(CHECK_BUILD)/final/dup_table.txt runs/dup_table.txt || status=1; \
-	signoff run $(ECO1_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/eco1_full || status=1; \
+	$(TIMED) build/signoff/eco1_full.time signoff run $(ECO1_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/eco1_full || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
-	signoff run $(ECO2_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/eco2_full || status=1; \
+	$(TIMED) build/signoff/eco2_full.time signoff run $(ECO2_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/eco2_full || status=1; \
 	$(MAKE) --no-print-directory eco2-checks || status=1; \
+	for name in eco3_full full eco1_full eco2_full; do echo "sign-off $$name: $$(cat build/signoff/$$name.time)"; done; \
 	exit $$status
 
 clean:

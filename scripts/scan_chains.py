@@ -224,8 +224,26 @@ def main():
             print(f"FAIL chain {index} holds no flop")
             failed = True
 
+    # Spare flops stand outside the chains: named spare_NNN_flopK, with D, SI
+    # and SE on a net that a tie-low cell drives, and QN open.
+    def is_spare(name):
+        if not re.fullmatch(r"spare_\d{3}_flop[01]", name):
+            return False
+        for pin in ("D", "SI", "SE"):
+            net = pin_net(name, pin)
+            if net is None or net not in drivers:
+                return False
+            if not netlist.instances[drivers[net][0]][0].startswith("TIELO"):
+                return False
+        output = pin_net(name, "QN")
+        return output is None or not loads.get(output)
+
     left_out = sorted(scan_flops - chained)
-    print(f"scan flops {len(scan_flops)}, in chains {len(chained)}")
+    spares = [name for name in left_out if is_spare(name)]
+    left_out = [name for name in left_out if name not in spares]
+    print(f"scan flops {len(scan_flops)}, in chains {len(chained)}, spare flops outside the chains {len(spares)}")
+    for name in spares:
+        print(f"spare flop outside the chains: {name}")
     if left_out:
         print(f"FAIL {len(left_out)} scan flops on no chain, such as {left_out[0]}")
         failed = True
