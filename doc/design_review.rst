@@ -272,3 +272,74 @@ that list, since it named register-tree nets as well as the SRAM branches.
 Not shown by the review, and measured on the ECO layout instead: the port registers'
 distance from the mean arrival after the roots lose load, and the upper end of the
 advance window.
+
+ECO 3 review
+------------
+
+The change of release 1.3 (spare cells in the routed release 1.2 layout, specification
+section ECO 3) was reviewed with the same method. In this section S1 to S5 name the
+ECO 3 review's findings, not the second review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The leaf rule was judged on the ECO session's own timing, with no margin against
+       sign-off. The leaf that captures ``g_lane[3].u_lane.u_loader.low_odd[1][15]``
+       has +0.6 ps of hold at FF, and one spare flop on a 5 um branch costs about
+       0.7 ps there. The ECO 2 repair session read that same path at over 6 ps.
+     - serious
+     - The ECO sessions are first brought to sign-off's timing: the same RVT, LVT and SLVT
+       libraries, the clock gates' clock arcs timed in every state, the platform's via
+       resistances set before extraction, and the extraction made by OpenROAD from a
+       DEF and timed by OpenROAD's timer, because the router's own extraction and timer
+       differed from sign-off's by up to 9 ps on the worst 20 paths (the repair session
+       of ECO 2 never read its extraction back and timed on wire estimates). A leaf
+       takes a spare flop only if
+       at least 1 ps of hold at FF and of setup at SS remains after the addition, and
+       the leaf of ``low_odd[1][15]`` takes none. Sign-off times the layout before the
+       goals are set.
+     - correlation table of the ECO session against sign-off (worst 20 paths at SS and
+       FF) in the run record of ECO 3; sign-off ``slack`` on the ECO 3 layout
+   * - S2
+     - The group grid gave the ring node no half pitch, so on a 20 um grid it got zero
+       or two ``ring_clk`` spare flops, while ECO 1 alone added four ring flops.
+     - serious
+     - The ring node is a region of its own with three groups, which hold six
+       ``ring_clk`` spare flops. The spare check fails when a clock domain has fewer
+       spare flops than its quota.
+     - spare table; the spare check seen to fail on a layout with one ring group
+       removed
+   * - S3
+     - Spare flops on a leaf that clocks port registers move those registers' clocks.
+       They are 32.3 ps from the mean arrival against the 35.5 ps limit, and two spare
+       flops on 8 um branches add about 4.2 ps at SS.
+     - medium
+     - No spare flop joins a leaf that clocks a ``clk`` port register. Every ``ring_clk``
+       leaf clocks some of the 30 ``ring_*`` port registers, whose bar at 10 ns is
+       500 ps (2.5 ps used), so S2's six ring flops stand on those leaves: for
+       ``ring_clk`` the rule does not apply, and the spare check notes each such flop.
+       Where no leaf within the rules lies within 25 um (the west strip holds only port
+       registers and registers below enable gates), a leaf buffer beside a trunk pin
+       clocks the group's flops alone.
+     - the spare check; sign-off ``clocks`` on the ECO 3 layout
+   * - S4
+     - About three quarters of a lane's registers sit below gates inferred from
+       register enables. A spare flop placed there is clocked only while that enable is
+       asserted, so a new bit made from it misses every cycle without the enable.
+     - medium
+     - Spare flops join only a leaf directly below a unit's group gate, a leaf of the
+       ungated ``clk`` tree or ``ring_clk``. The spare table records the whole gate
+       chain of each leaf.
+     - the spare check seen to fail on a spare flop moved below an enable gate
+   * - S5
+     - The group was counted as 16 spare cells, while its list names 15.
+     - minor
+     - A group is one tie-low cell and 15 spare cells.
+     - sign-off ``frozen``, the cells added against the goal set from the plan

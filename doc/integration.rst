@@ -266,6 +266,70 @@ constraints (func, shift)      release 1.1's with the clock path slew limit
 GDS, netlist, SPEF, pin order  rebuilt; the netlist holds the new clock and repair buffers
 =============================  ===============================================================
 
+Release 1.3
+-----------
+
+Release 1.3 is ECO 3 on the routed layout of release 1.2, with its own sign-off
+configuration, ``fassaite_armc_eco3``. Its release run (``make signoff
+SIGNOFF_ARGS=--release`` from a clean checkout) is still to be made; until then release
+1.2 is the newest signed-off release, and run 19 is the sign-off of the trial layout. Its
+function, ports, pins, pin order and outline are those of release 1.2, and so are the
+boundary budgets, clocks and resets.
+
+ECO 3 places groups of unused cells (spare cells) in the layout, so that the next change
+of function can be made in the metal and via layers alone. It adds 137 groups (2,192
+spare cells with 274 spare flops) and 14 clock leaf buffers, 2,206 cells in all, and
+moves or resizes no release 1.2 cell.
+Each group holds one tie-low cell and 15 LVT spare cells:
+
+===========  =====  ==========================================
+cell         count  note
+===========  =====  ==========================================
+``TIELOx1``  1      drives the group's tie net
+``SDFHx1``   2      scan flop, the design's own scan master
+``INVx2``    2
+``BUFx4``    2
+``NAND2x1``  2
+``NOR2x1``   2
+``AOI22x1``  1
+``OAI22x1``  1
+``XOR2x1``   1
+``XNOR2x1``  1
+``MAJx2``    1
+===========  =====  ==========================================
+
+Every input of a spare cell is on the group's tie-low net and every output is open, so
+the spare flops join no scan chain and the 17 chains are those of release 1.2. Group
+``NNN`` holds ``spare_NNN_tie`` and the spare cells ``spare_NNN_<kind>``, on the tie net
+``spare_NNN_lo``. Each spare flop's clock pin is on a ``clk`` leaf net directly below the
+group gate of a lane, the sorter, expansion or window fill, on a leaf of the ungated
+``clk`` tree, or on ``ring_clk`` in the ring node. No leaf that clocks a ``clk`` port
+register takes a spare flop. Where no such leaf lay within 25 um (mostly in the west
+strip), a leaf buffer ``eco3_spare_leaf_NNN`` beside a trunk pin of the same trees
+clocks the group's flops alone.
+
+The spare table, ``runs/spare_table.txt``, is generated and committed with its
+generator. It gives each group's place, region, cells and tie net, and each spare flop's
+leaf net, whole gate chain and slew at SS, and the next metal-only change starts from
+it. The spare check (``make eco3-checks``, also run by ``make signoff``) reads the final
+layout.
+
+Only the new nets, the clock leaf nets that gained a spare flop and the trunk nets that
+gained a leaf buffer are routed again, and the router took up 16 nets beside them.
+Release 1.3 has its own timing models at SS and FF, and a top level should take them
+rather than release 1.2's.
+
+=============================  ===============================================================
+view                           release 1.3
+=============================  ===============================================================
+abstract (LEF)                 equal to release 1.0's, line for line
+timing models (SS, FF)         rebuilt from the ECO's extraction, committed in ``views/eco3/``;
+                               the earlier releases' stay in ``views/``, ``views/eco1/`` and
+                               ``views/eco2/``
+constraints (func, shift)      release 1.2's
+GDS, netlist, SPEF, pin order  rebuilt; the netlist holds the spare groups
+=============================  ===============================================================
+
 Rebuilding the views
 --------------------
 

@@ -711,3 +711,175 @@ Throughput, latency, the floorplan, utilization, the SLVT share, the duplicate t
 drop and the abstract carry over from release 1.0, and the function from release 1.1. The
 clock report, setup and hold slack, port skew, stage balance, the cell counts, power and
 the timing models are measured again on the ECO's layout and belong to release 1.2.
+
+ECO 3: spare cells
+------------------
+
+Releases 1.0 to 1.2 hold no spare cells, so any later change of function needs new base
+layers. ECO 3 places groups of unused cells into the routed release 1.2 layout, with no
+change of function, so that the next change of function can be made in the metal and via
+layers alone by rewiring them. Its sign-off configuration is ``fassaite_armc_eco3``, with
+the same locked limits under that name; it keeps release 1.2's RTL (release 1.1's patched
+RTL), bench and constraints.
+
+Group
+~~~~~
+
+A group is one tie-low cell and 15 spare cells, all LVT, of the design's own masters where
+it has one of the kind: 16 cells.
+
+==================  ==========================  =====  ===============================================
+kind                master                      count  use
+==================  ==========================  =====  ===============================================
+tie-low             ``TIELOx1_ASAP7_75t_L``     1      the group's tie net ``spare_NNN_lo``
+scan flop           ``SDFHx1_ASAP7_75t_L``      2      a new state bit, stitched in by rewiring SI/SE
+inverter            ``INVx2_ASAP7_75t_L``       2      polarity, small fixes
+buffer              ``BUFx4_ASAP7_75t_L``       2      repair of a rewired net, fanout
+NAND2, NOR2         ``NAND2x1``, ``NOR2x1``     2 each control terms
+AOI22, OAI22        ``AOI22x1``, ``OAI22x1``    1 each a mux or an enable term
+XOR2, XNOR2         ``XOR2x1``, ``XNOR2x1``     1 each compare, parity, an adder bit
+MAJ                 ``MAJx2_ASAP7_75t_L``       1      an adder's carry
+==================  ==========================  =====  ===============================================
+
+Group ``NNN`` holds ``spare_NNN_tie`` and ``spare_NNN_<kind>`` (``flop0``, ``flop1``,
+``inv0`` ... ``maj``). Every input but a flop's clock is on the group's own tie net, every
+output is open. No clock gate is spared: a new register takes its enable through an
+AOI22 or OAI22 hold term, since a spare gate with its clock tied would be an unclocked
+latch for the timer.
+
+Clocks of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop must be a clocked register, or the timer lists it as unclocked. Each one's
+clock pin joins a leaf of its region's tree when the ECO is made, so a later use changes
+no clock net and its gate is known in advance. A leaf may take one only if:
+
+- it lies directly below a unit's group gate (the five lanes, the sorter, expansion,
+  window fill), on the ungated ``clk`` tree, or in the ring node on ``ring_clk``; never
+  below a gate that synthesis inferred from a register enable (a bit there misses every
+  cycle without that enable, and a hold term can only drop edges);
+- it is no SRAM clock branch;
+- it clocks no port register of ``clk``, whose distance from the mean arrival has 3.2 ps
+  left (32.3 of 35.5 ps). Every ``ring_clk`` leaf clocks some of the 30 ``ring_*`` port
+  registers, whose bar at 10 ns is 500 ps and whose spread is 2.5 ps; the ring node's
+  quota stands on those leaves, so for ``ring_clk`` the rule does not apply;
+- it does not capture ``g_lane[3].u_lane.u_loader.low_odd[1][15]`` (its hold at FF is
+  +0.6 ps; one flop on a BUFx4 leaf costs about 0.7 ps);
+- on release 1.2, its slew at SS is at most 55 ps and its registers keep at least 3 ps of
+  hold at FF and of setup at SS (the paths they launch), in both modes, on timing that
+  agrees with sign-off's (below); after the ECO, at most 60 ps and at least 1 ps.
+
+In release 1.2, 633 of the 2,190 clock leaves pass these rules (``make eco3-leaves``
+writes the table); 1,510 are below enable gates, 26 clock ``clk`` port registers, 14 are
+SRAM branches, 7 miss the slew or slack figure. The ring node has three, the ungated
+``clk`` tree three.
+
+A flop takes the nearest open leaf by the Manhattan distance d from its clock pin to the
+centre of the leaf's sinks, at most 25 um away. The branch's effect is estimated from the
+first trial layout as 2 + 0.5 d ps of slew at SS, 0.8 + 0.12 d ps of hold at FF and
+1.5 + 0.35 d ps of setup at SS, and a leaf takes a flop only while the estimate keeps it
+within 58 ps and 1.5 ps. A leaf takes at most two flops, and a used one counts 15 um
+farther. The ring node's six flops go first, then each domain's quota from the flops
+nearest its leaves, then the rest.
+
+The west strip holds only port registers and registers below enable gates, and parts of
+the control centre and the east edge have no open leaf within 25 um. A group whose flops
+find none there gets a leaf of its own: a ``BUFx4`` (``eco3_spare_leaf_NNN``) on the trunk
+net with the pin nearest the group, of the ungated ``clk`` tree or directly below a group
+gate, a net whose loads are clock buffers only. The buffer stands beside that pin, so the
+trunk gains a short branch and keeps its timing, and its own net
+``eco3_spare_leaf_NNN_clk`` runs to the group and clocks the spare flops alone. Fourteen
+groups take one. (On the first trial the buffers stood beside their groups, and a 36 um
+trunk branch moved line buffer A2's advance by 12.7 ps and raised the trunk's slew to
+60.4 ps.)
+
+Each clock domain holds at least its quota of spare flops (the spare check reads
+``eco/eco3/quotas.txt``):
+
+==========================================  =====  ============================================
+domain                                      quota  reason
+==========================================  =====  ============================================
+each lane's group gate                      8      four groups in each lane channel
+sorter's group gate                         8      the control function most likely to change
+expansion's group gate                      4      eight open leaves
+window fill's group gate                    4      nine open leaves
+ungated ``clk`` tree                        2      three open leaves
+``ring_clk``                                6      ECO 1 alone needed four ring flops; a core
+                                                   spare flop cannot move onto ``ring_clk``
+==========================================  =====  ============================================
+
+Placement
+~~~~~~~~~
+
+The core is 169.83 x 341.82 um. The base grid has 8 columns and 17 lines (a pitch of
+21.2 x 20.1 um), 136 points, of which 75 fall on standard-cell rows outside the ring node.
+The control centre takes a grid of half that pitch, 29 more points. The ring node (the box
+of the registers that ``ring_clk`` clocks, 14 x 36 um under the north pins) is a region of
+its own with three points along its long side. Every lane channel holds at least four
+points from the grid (eight to ten). Where a standard cell lies farther than 22 um from
+every point, a point is added at it: 30 points, most of them in the west strip, where the
+base grid falls on the line-buffer macros. That makes 137 groups, 2,192 spare cells and
+274 spare flops; with the 14 leaf buffers, 2,206 cells are added.
+
+A group's cells stand within a 5 um box, on rows wholly inside it, on free sites after the
+fillers are removed, and only where no routed release 1.2 wire or via on M1, V1 or M2
+touches a new cell's signal pins, so no existing net is routed again for them. Where the
+box is full, it moves in steps of half a box, up to 20 um. After placement every standard
+cell must lie within 24.5 um of a group's centre, or a group is added at it. No release
+1.2 cell moves or changes size; the layout is filled again at the end.
+
+The new tie nets, the new leaf nets, the 227 leaf nets that gained a spare flop and the 10
+trunk nets that gained a leaf buffer are routed again, 388 nets; every other wire stays.
+On the trial layout (run 18) the router also took up 16 nets beside them (among them two
+clock leaves, of expansion and window fill), so the allowance is 24.
+
+Timing of the ECO sessions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 the repair session read a hold path at FF about 6 ps away from sign-off,
+and the measurement session read up to 9 ps away. The causes:
+
+- The repair session's extraction never reached its timer: the router's extractor hands
+  its parasitics over only through a SPEF written and read back, so the session timed on
+  wire estimates (up to 106 ps off at SS on the worst 20 setup endpoints, 22 ps at FF).
+- The measurement session read back the router's own extraction, which differs from
+  sign-off's OpenROAD extraction (the platform's via resistances set on the cut layers,
+  one rule set for every corner); with sign-off's parasitics in the router's timer the
+  difference fell to 0.5 ps at FF but stayed up to 3.5 ps at SS.
+- The libraries: sign-off reads RVT, LVT and SLVT, with the clock gates' clock arcs
+  timed in every state.
+
+ECO 3's timing sessions therefore run in OpenROAD on a DEF of the layout: one extraction
+with the platform's via resistances, then one session for each mode at SS and at FF with
+the libraries of every threshold voltage, the clock gates' conditions dropped, the
+parasitics read before the constraints and every clock propagated. On release 1.2 they
+agree with sign-off within 0.01 ps on the worst 20 setup endpoints at SS and hold
+endpoints at FF in both modes (``make eco3-correlation``; the run record has the table).
+
+Checks
+~~~~~~
+
+- The spare table (``make eco3-table``, committed as ``runs/spare_table.txt``) lists each
+  group's place, region, cells and tie net, and each spare flop's leaf net, root, whole
+  gate chain, slew at SS and slacks after the ECO beside release 1.2's. It fails where a
+  spare flop's leaf is over 60 ps of slew at SS or under 1 ps of hold at FF or setup at
+  SS.
+- The spare check (``make eco3-spare-check``) reads the final layout and fails where a
+  spare output has a load, a spare input is floating or on another net than its group's
+  tie net, a group lacks a kind, a spare flop is unclocked, on a chain, below an enable
+  gate, on an SRAM branch or on a ``clk`` port register's leaf, a clock domain holds fewer
+  spare flops than its quota, or a standard cell (fillers, taps and decaps aside) is
+  farther than 25 um from a group. Its faults: one ring node group removed, one flop moved
+  below an enable gate, one spare input left floating.
+- Release 1.2's own checks run again on the 1.3 layout: the clock report at SS, TT and FF
+  in both modes against the 70 ps limit, the scan shift through all 17 chains (which names
+  the spare flops as outside the chains), the four-state reset simulation, the SLVT share,
+  stage balance, the duplicate table, the SRAM gates and advance against release 1.1's
+  measurement, and window fill's gate check.
+- Equivalence of the ECO netlist with release 1.1's patched RTL. The spare cells drive
+  nothing, so they are outside every compared cone.
+- ``[frozen]``: start is the routed release 1.2 database; pins, pin order, outline and
+  placement kept. Goals from this plan: 2,206 cells added, none removed, moved or resized,
+  at most 412 nets routed again (388 planned and an allowance of 24).
+- Views: the LEF equals release 1.0's; the SS and FF timing models are committed under
+  ``views/eco3/`` and rebuilt in every sign-off run.
