@@ -20,11 +20,12 @@ ECO_NETS ?=
 # A stage's .sum file holds the hashes of its inputs and is rewritten only when
 # they change, so a stage is redone for new content and never for a new date.
 # The .sum rule waits for the stage before, and the stage's own output depends
-# on its .sum alone.
+# on its .sum alone. Each make writes its own scratch copy, so two that run
+# side by side (CI's steps) cannot remove each other's.
 define fingerprint
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$new && \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@ changed"; fi
 endef
 
 .PHONY: FORCE
