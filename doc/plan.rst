@@ -784,14 +784,18 @@ nearest its leaves, then the rest.
 
 The west strip holds only port registers and registers below enable gates, and parts of
 the control centre and the east edge have no open leaf within 25 um. A group whose flops
-find none there gets a leaf of its own: a ``BUFx4`` (``eco3_spare_leaf_NNN``) on the trunk
+find none there gets a leaf of its own: a buffer (``eco3_spare_leaf_NNN``) on the trunk
 net with the pin nearest the group, of the ungated ``clk`` tree or directly below a group
-gate, a net whose loads are clock buffers only. The buffer stands beside that pin, so the
-trunk gains a short branch and keeps its timing, and its own net
-``eco3_spare_leaf_NNN_clk`` runs to the group and clocks the spare flops alone. Fourteen
-groups take one. (On the first trial the buffers stood beside their groups, and a 36 um
-trunk branch moved line buffer A2's advance by 12.7 ps and raised the trunk's slew to
-60.4 ps.)
+gate, a net whose loads are all leaf buffers (buffers that clock registers), so the spare
+flops sit as deep in the tree as the registers around them. The buffer stands beside that
+pin, so the trunk gains a short branch and keeps its timing, and its own net
+``eco3_spare_leaf_NNN_clk`` runs to the group and clocks the spare flops alone: a BUFx4,
+or a BUFx12f where that net is longer than 50 um (a BUFx4 left 64.7 ps of slew at the end
+of an 85 um net). Fourteen
+groups take one, on five trunks below the group gates of lanes 0 to 3 and of the sorter.
+(In the trials of run 18, buffers beside their groups put a 36 um branch on a trunk, which
+moved line buffer A2's advance by 12.7 ps and raised the trunk's slew to 60.4 ps; and a
+buffer on the ``clk`` root clocked its flops at 65.6 ps, 240 ps before the registers.)
 
 Each clock domain holds at least its quota of spare flops (the spare check reads
 ``eco/eco3/quotas.txt``):
@@ -828,9 +832,9 @@ box is full, it moves in steps of half a box, up to 20 um. After placement every
 cell must lie within 24.5 um of a group's centre, or a group is added at it. No release
 1.2 cell moves or changes size; the layout is filled again at the end.
 
-The new tie nets, the new leaf nets, the 227 leaf nets that gained a spare flop and the 10
-trunk nets that gained a leaf buffer are routed again, 388 nets; every other wire stays.
-On the trial layout (run 18) the router also took up 16 nets beside them (among them two
+The new tie nets, the new leaf nets, the 227 leaf nets that gained a spare flop and the 5
+trunk nets that gained a leaf buffer are routed again, 383 nets; every other wire stays.
+On a trial layout of run 18 the router also took up 16 nets beside them (among them two
 clock leaves, of expansion and window fill), so the allowance is 24.
 
 Timing of the ECO sessions
@@ -880,6 +884,6 @@ Checks
   nothing, so they are outside every compared cone.
 - ``[frozen]``: start is the routed release 1.2 database; pins, pin order, outline and
   placement kept. Goals from this plan: 2,206 cells added, none removed, moved or resized,
-  at most 412 nets routed again (388 planned and an allowance of 24).
+  at most 407 nets routed again (383 planned and an allowance of 24).
 - Views: the LEF equals release 1.0's; the SS and FF timing models are committed under
   ``views/eco3/`` and rebuilt in every sign-off run.

@@ -101,7 +101,7 @@ $(addprefix fault-spare-,$(ECO3_FAULTS)): fault-spare-%:
 	DATABASE=$(ECO3_RESULTS)/6_final.odb FAULT_COPY=yes $(CHECK_PNR) tests/spares/$*.tcl
 
 # VIEWS
-ECO3_RUN_NAME ?= 18
+ECO3_RUN_NAME ?= 20
 ECO3_VIEWS := $(ECO3_BUILD)/views
 
 .PHONY: eco3-views
@@ -124,10 +124,16 @@ eco3-checks: eco2-src eco1-synth $(ECO3_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory own-checks $(ECO3_CHECK_VARS) || status=1; \
 	$(MAKE) --no-print-directory eco3-gates || status=1; \
 	$(MAKE) --no-print-directory eco3-macros || status=1; \
-	$(MAKE) --no-print-directory eco2-gate-check || status=1; \
+	$(MAKE) --no-print-directory eco3-gate-check || status=1; \
 	$(MAKE) --no-print-directory eco3-table || status=1; \
 	$(MAKE) --no-print-directory eco3-spare-check || status=1; \
 	exit $$status
+
+# Window fill's gate check of release 1.2, in a folder of its own.
+.PHONY: eco3-gate-check
+eco3-gate-check: eco2-src
+	SIMULATE="$(SIMULATE)" PYTHON=$(PYTHON) tests/gating/gate_check.sh designs/fassaite_armc_eco2.json \
+		$(ECO3_BUILD)/checks/gate $(ECO2_GATE_RUNS)
 
 eco3-clock-report: eco2-src
 	$(MAKE) --no-print-directory clock-report $(ECO3_CHECK_VARS)
@@ -179,3 +185,20 @@ eco3-correlation: eco2-src $(ECO2_RESULTS)/6_final.gds
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	$(PYTHON) eco/eco3/correlate.py compare $(SIGNOFF_TIMING) $(ECO3_BUILD)/correlation | tee $(ECO3_BUILD)/correlation/table.txt
+
+# CLOCK SPREAD
+# The pair of sinks behind sign-off's clock skew figure (the spread of the
+# clock's sink arrivals at SS), from a sign-off run's timing facts; and the
+# insertion delay at SS of every clk sink of the ECO 3 layout by its kind of
+# gate chain, with the timer's own worst skew, on the spare table's
+# parasitics.
+.PHONY: eco3-skew eco3-insertion
+eco3-skew:
+	$(PYTHON) eco/eco3/skew_pair.py $(SIGNOFF_TIMING)
+
+eco3-insertion:
+	@test -f $(ECO3_BUILD)/after/layout.spef || { echo "FAIL no parasitics of the ECO 3 layout: run make eco3-table"; exit 1; }
+	LAYOUT=$(ECO3_RESULTS)/6_final.def SPEF=$(ECO3_BUILD)/after/layout.spef CORNER=slow MODE=func \
+		SDC=$(ECO3_SDC_DIR)/func.sdc WORK=$(ECO3_BUILD)/insertion PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(STA_RUN) eco/eco3/skew.tcl > $(ECO3_BUILD)/insertion.log 2>&1 || { tail -5 $(ECO3_BUILD)/insertion.log; exit 1; }
+	@grep -A6 '^Clock clk' $(ECO3_BUILD)/insertion.log; grep '^insertion\|^sink' $(ECO3_BUILD)/insertion.log

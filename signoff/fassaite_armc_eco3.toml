@@ -110,7 +110,7 @@ keep = ["pins", "pin_order", "outline", "placement"]
 # flops of groups with no leaf within reach, 2,206 cells in all; no release
 # 1.2 cell removed, moved or resized. The nets routed again are the 137 new
 # tie nets, the 14 new leaf nets, the 227 leaf nets that gained a spare flop
-# and the 10 trunk nets that gained a leaf buffer, 388 in all. On the trial
+# and the 5 trunk nets that gained a leaf buffer, 383 in all. On a trial
 # layout of run 18 the router took up 16 nets beside them again, so the
 # allowance is 24.
 [[goal]]
@@ -132,4 +132,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 412
+max = 407

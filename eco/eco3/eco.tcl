@@ -597,14 +597,27 @@ foreach entry $pending {
 # holds only port registers and registers below enable gates), the group's
 # flops that found none take a leaf of their own: a BUFx4 on the trunk net
 # with the pin nearest the group, of the ungated clk tree or directly below a
-# group gate, a net whose loads are clock buffers only. The buffer stands
-# beside that pin, so the trunk gains a short branch, and its own net runs to
-# the group.
+# group gate, a net whose loads are all leaf buffers (buffers that clock
+# registers), so the spare flops sit as deep in the tree as the registers
+# around them. The buffer stands beside that pin, so the trunk gains a short
+# branch, and its own net runs to the group; a BUFx12f drives a net longer
+# than 50 um, a BUFx4 a shorter one.
+proc clocks_registers {net} {
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [$master isSequential] && ![eco3_is_gate $master]
+                && [[$iterm getMTerm] getName] eq "CLK"} { return 1 }
+    }
+    return 0
+}
 proc is_trunk {net} {
     set loads 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        if {![eco3_is_repeater [[$iterm getInst] getMaster]]} { return 0 }
+        set inst [$iterm getInst]
+        if {![eco3_is_repeater [$inst getMaster]]} { return 0 }
+        set out [[lindex [lmap term [$inst getITerms] { if {![$term isOutputSignal]} continue; set term }] 0] getNet]
+        if {$out eq "NULL" || ![clocks_registers $out]} { return 0 }
         incr loads
     }
     expr {$loads > 0}
@@ -655,7 +668,8 @@ foreach index [lsort -unique -integer [lmap entry $unreached { lindex $entry 0 }
     }
     lassign $best distance trunk trunk_domain tx ty
     set name eco3_spare_leaf_[string range [dict get $group name] 6 end]
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] $name]
+    set master [expr {[um $distance] > 50.0 ? "BUFx12f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+    set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
     set placed ""
     foreach move $moves {
         lassign $move - mx my
