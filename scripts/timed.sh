@@ -17,7 +17,7 @@ wait "$sampler_pid" 2>/dev/null
 for value in $(cat "$record.samples"); do
     [ "$value" -gt "$peak" ] && peak=$value
 done
-if read -r seconds largest < "$record.rusage" 2>/dev/null && [ -n "${largest:-}" ]; then
+if read -r seconds largest < <(tail -n 1 "$record.rusage" 2>/dev/null) && [ -n "${largest:-}" ]; then
     printf '%s s, largest process %d MB, machine peak %d MB above the %d MB in use at the start\n' \
         "$seconds" $((largest / 1024)) $((peak - start_used)) "$start_used" > "$record"
 else
