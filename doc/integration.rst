@@ -272,9 +272,9 @@ Release 1.3
 Release 1.3 is ECO 3 on the routed layout of release 1.2, with its own sign-off
 configuration, ``fassaite_armc_eco3``. Its release run (``make signoff
 SIGNOFF_ARGS=--release`` from a clean checkout) is still to be made; until then release
-1.2 is the newest signed-off release, and run 19 is the sign-off of the trial layout. Its
-function, ports, pins, pin order and outline are those of release 1.2, and so are the
-boundary budgets, clocks and resets.
+1.2 is the newest signed-off release, and run 20 is the sign-off of the layout from the
+development tree. Its function, ports, pins, pin order and outline are those of release
+1.2, and so are the boundary budgets, clocks and resets.
 
 ECO 3 places groups of unused cells (spare cells) in the layout, so that the next change
 of function can be made in the metal and via layers alone. It adds 137 groups (2,192
