@@ -34,3 +34,16 @@ Release 1.0's and 1.1's routed groups, and the constraint audit (``sdc``,
 ``constrained``, ``exceptions``) on any routed layout, run in ``make signoff`` only; the
 audit alone takes about 57 minutes a configuration there. A step that fails shows the end
 of its log, and CI fails if any step failed.
+
+Sign-off time and memory
+------------------------
+
+``make signoff`` builds every layout and view first, then runs the four sign-offs one
+after another (release 1.3 first, so a failure of the newest shows early), each followed
+by its own checks, and writes each sign-off's wall time, the peak size of its largest
+process and the machine's peak memory in use to ``build/signoff/NAME.time``. Run 17 took
+157 minutes for three configurations (56, 49 and 50 minutes with their own checks); run
+21's sign-off of release 1.3 alone took 45 minutes, its largest process held 19.1 GB and
+the machine had 41.4 GB in use at its peak. Four configurations should take about 3.6
+hours. Two sign-offs side by side would pass the machine's 47 GB, so they do not run side
+by side; the release run of 1.3 records the time and memory of each.

@@ -68,3 +68,26 @@ fassaite_armc_eco2,uni16_latency_excess,17.8
 fassaite_armc_eco2,uni16_latency_spread,0
 fassaite_armc_eco2,uni16_rate_excess,0.8
 fassaite_armc_eco2,wire_length_um,969072
+fassaite_armc_eco3,bench_bi16_interval,104
+fassaite_armc_eco3,bench_bi16_latency_max,125
+fassaite_armc_eco3,bench_bi16_latency_min,125
+fassaite_armc_eco3,bench_lanes,5
+fassaite_armc_eco3,bench_uni16_interval,52
+fassaite_armc_eco3,bench_uni16_latency_max,69
+fassaite_armc_eco3,bench_uni16_latency_min,69
+fassaite_armc_eco3,cell_area_um2,20851.3
+fassaite_armc_eco3,core_area_um2,58051.3
+fassaite_armc_eco3,die_area_um2,59161.1
+fassaite_armc_eco3,excepted_endpoints,88
+fassaite_armc_eco3,exceptions,9
+fassaite_armc_eco3,hold_slack_ns,0.000557
+fassaite_armc_eco3,max_delays_ns,10.709
+fassaite_armc_eco3,period_ns,0.709
+fassaite_armc_eco3,power_mw,149.121
+fassaite_armc_eco3,setup_slack_ns,0.004908
+fassaite_armc_eco3,synth_cells,102448
+fassaite_armc_eco3,timed_endpoints,126452
+fassaite_armc_eco3,uni16_latency_excess,17.8
+fassaite_armc_eco3,uni16_latency_spread,0
+fassaite_armc_eco3,uni16_rate_excess,0.8
+fassaite_armc_eco3,wire_length_um,972795

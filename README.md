@@ -7,12 +7,15 @@ template, sorts the costs and returns the candidate at the parsed index. It is o
 ASAP7 hard macro, `fassaite_armc`, at 1.41 GHz (709 ps) with five cost lanes and 14 SRAM
 macros. Release 1.1 clears the two error flags of `STATUS` from the configuration ring,
 and release 1.2 mends the clock tree to a 70 ps clock path slew limit; both are ECOs on
-the routed layout of the release before.
+the routed layout of the release before. ECO 3, the coming release 1.3, adds 137 groups of
+spare cells to release 1.2's layout for later metal-only changes; it is built and checked,
+and its release run is still to be made.
 
 ![routed layout](runs/layout.png)
 
-The picture is release 1.0's layout (run 12); the cells that the two ECOs add do not show
-at this scale.
+The picture is release 1.2's routed layout, the newest release, as rebuilt in run 18 (its
+routing equals run 17's). `runs/spare_groups.png` shows ECO 3's spare groups and leaf
+buffers alone, with the macros, on the layout of run 20.
 
 Figures are from run 17, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
 8d2e894 (release 1.2) with an empty `build/`, which rebuilt release 1.0 from synthesis,
@@ -21,7 +24,9 @@ configurations, with the own checks after each (`runs/17_release_1_2.rst`). All 
 gave SIGNOFF PASS, and every layout, timing and power figure equalled those of the runs
 that first made each layout (12, 13 and 15). The block is one level, so there is no flat
 timing of a hierarchy. The column "release" says which layout a figure belongs to; a
-figure of 1.0 carries over to the later releases unless they have their own.
+figure of 1.0 carries over to the later releases unless they have their own. Rows marked
+"1.3, run 20" come from run 20, a sign-off of ECO 3's layout built in the development tree
+at commit 24e881d; they are not a release run's.
 
 | target | limit | measured | release |
 |---|---|---|---|
@@ -53,6 +58,11 @@ figure of 1.0 carries over to the later releases unless they have their own.
 | views rebuilt equal to the committed ones | LEF equal, Liberty within 1% | equal, 3 of 3 (the LEF of every release is 1.0's) | each |
 | ECO 1 cells added, removed, moved, resized; nets routed again | at most 56, 10, 0, 0; 160 | 53, 6, 0, 0; 122 | 1.1 |
 | ECO 2 cells added, removed, moved, resized; nets routed again | at most 19, 0, 0, 14; 44 | 15, 0, 0, 0; 35 | 1.2 |
+| ECO 3 spare groups; cells added, removed, moved, resized; nets routed again | 137 groups of 16; 2,206, 0, 0, 0; at most 407 | 137; 2,206, 0, 0, 0; 396 | 1.3, run 20 |
+| ECO 3 spare flops by domain | quota: 8 a lane, 8 sorter, 4 expansion, 4 window fill, 2 `clk`, 6 `ring_clk` | 64, 28, 35, 43, 32; 25; 6; 16; 2; 6 | 1.3, run 20 |
+| spare flops' leaves after ECO 3 | at most 60 ps slew at SS, at least 1 ps hold at FF and setup at SS | 55.6 ps, 2.5 ps, 8.9 ps | 1.3, run 20 |
+| every standard cell to the nearest spare group | 25 um | 24.43 um | 1.3, run 20 |
+| setup at SS, hold at FF, port registers | as above | +4.9 ps, +0.6 ps (0.557), 32.0 ps | 1.3, run 20 |
 
 Sign-off's `rtl` check leaves about 1,600 of 92,000 compare points (the lane cost bits,
 behind the restructured interpolation multipliers) to random simulation and says so in a
@@ -62,6 +72,19 @@ every output and register, with `scan_en` held at 0.
 
 ## Releases
 
+- **1.3, not yet released.** ECO 3 (specification, section ECO 3) places 137 spare
+  groups into the routed release 1.2 layout: 2,192 spare cells with 274 spare flops and
+  14 leaf buffers, 2,206 cells added, no release 1.2 cell moved or resized, 383 nets
+  routed again by the ECO. Each spare flop is clocked by a leaf directly below a group
+  gate, on the ungated `clk` tree or on `ring_clk`, as the table `runs/spare_table.txt`
+  lists. The ECO's timing sessions agree with sign-off within 0.01 ps on release 1.2's
+  worst paths (`runs/18_timing_eco3.txt`). Run 20 signed off the layout from the
+  development tree with every group passing but `record` (no row yet for the new
+  configuration), and run 21 recorded its figures (`runs/20_eco3.rst`, `runs/21_eco3_record.rst`):
+  setup at SS +4.9 ps, hold at FF +0.6 ps (0.557), port registers 32.0 of 35.5 ps,
+  2,206 cells added, none removed, moved or resized, 396 nets routed again (at most 407).
+  The release run, `make signoff SIGNOFF_ARGS=--release` from a clean checkout for all
+  four configurations, has not been made.
 - **1.2**, commit 8d2e894, signed off by run 17 (`runs/17_release_1_2.rst`). Every pin of
   both clock trees meets a 70 ps clock path slew limit at SS, TT and FF in both modes
   (specification, section ECO 2). The release 1.1 tree had 60 pins over at SS on seven
@@ -93,7 +116,10 @@ Closed: the specification and interface documents, the reference and schedule mo
 RTL (frozen at 5d2f725), the testbench, constraints for both modes, the flow from
 synthesis to a routed and merged GDS with scan, clock tree and repair at both corners, the
 hand-off views, and ECOs 1 and 2 with their own sign-off configurations, `[frozen]` tables
-and goals. ECO 2 adds the limit, the measurement of release 1.1 that planned it
+and goals. ECO 3 is built by `make eco3` on the routed release 1.2 database, with its
+plan in the specification, review rows S1 to S5 of ECO 3, timing sessions that agree with
+sign-off, the leaf and spare tables, the spare check with three planted faults, its proof,
+views, configuration and goals, and the own checks of 1.2 passing on its layout (run 20). ECO 2 adds the limit, the measurement of release 1.1 that planned it
 (`eco/eco2/measure_1_1.txt`), review rows C1 to C3 and their checks, the `rec_overflow`
 set edge in the interface specification, and CI within about 30 minutes. All three releases
 pass the whole sign-off at the release bars in run 17, from a clean checkout of release
@@ -105,9 +131,38 @@ the macro table by a fault that sign-off plants (`runs/15_eco2.rst`).
 
 Open, with the reason:
 
-- Hold at FF in release 1.2 is +0.6 ps, on a scan link from lane 4 into lane 3. The ECO's
-  hold repair reads that path about 5 ps higher than sign-off does in its one-corner
-  session, and left it alone. Setup at SS is +5.8 ps (+10.8 ps in 1.1).
+- Release 1.3 is not released: its release run (`make signoff SIGNOFF_ARGS=--release`
+  from a clean checkout, four configurations, with the time and memory of each sign-off
+  recorded) is still to be made; run 20 is the sign-off of its layout from this tree,
+  not at the release bars, and run 21 recorded its figures. A whole sign-off of 1.3 took
+  45 minutes with a peak of 41.4 GB in use, so the four cannot run side by side on this
+  machine; with run 17's three, `make signoff` should take about 3.6 hours.
+- Review rows S1, S3 and S5 of ECO 3 (sign-off's `slack`, `clocks` and the `frozen`
+  goals on the ECO 3 layout) are covered by run 20, a sign-off of the layout but not the
+  release run; S2 and S4 are covered by the spare table and the spare check's faults.
+- ECO 3 departs from the plan's words in two places, both in the specification's ECO 3
+  section: the port-register rule holds for `clk` only, because every `ring_clk` leaf
+  clocks `ring_*` port registers (bar 500 ps, 2.5 ps used) and the ring node's six flops
+  must stand on them; and 14 groups (most in the west strip, which holds only port
+  registers and registers below enable gates) have no open leaf within 25 um, so a leaf
+  buffer on a trunk just above the leaves clocks their flops alone, 2,206 cells added
+  rather than 2,192.
+- ECO 3's `nets_rerouted` allowance (24) was set after a trial layout's sign-off showed
+  the router taking up 16 nets beside the planned ones, two of them clock leaves of
+  expansion and window fill that the leaf rules did not judge.
+- Sign-off's clock skew figure is the spread of the `clk` register clock arrivals at SS:
+  in release 1.2, 230.7 ps at lane 4's stage 4 registers
+  (`g_lane[4].u_lane.u_datapath.gap_s4[7][5]`, directly below lane 4's group gate, whose
+  root ECO 2 split) to 312.0 ps at window fill's port register
+  `u_fill.u_slots.wr_even[1]` (below an enable gate), 81.3 ps. No worst path in
+  sign-off's facts joins the two (`make eco3-skew`). By kind of gate chain, registers
+  directly below a group gate arrive from 251 ps, those below a second, enable-inferred
+  gate up to 335 ps, and the SRAM macros, advanced on purpose, at 207 to 239 ps
+  (`make eco3-insertion`); the largest difference that a timed path crosses is from a
+  lane 4 window macro (181 ps early) to a loader register (322 ps).
+- Hold at FF in release 1.2 is +0.6 ps, on a scan link from lane 4 into lane 3; ECO 2's
+  repair session read that path about 6 ps higher than sign-off, because it never read its
+  extraction back (run 18). Setup at SS is +5.8 ps (+10.8 ps in 1.1).
 - Window fill's group gate held open survives sign-off's mutants in releases 1.1 and 1.2
   (17 and 108), and in 1.0 (17) whenever sign-off's analysis does not finish in its time
   (runs 14 and 16; run 17 set both aside without a proof), because sign-off's bench may
@@ -120,8 +175,8 @@ Open, with the reason:
   The `[frozen]` table lists no fillers, because sign-off counts none and fails an
   `except` entry that matches no change.
 - The worst tree pin at SS in 1.2 is 69.0 ps, on a lane 4 branch that the ECO did not
-  touch. Sign-off's clock skew figure rose from 52.5 to 81.3 ps; the port registers stay
-  within their bar (32.3 of 35.5 ps).
+  touch. Sign-off's clock skew figure rose from 52.5 to 81.3 ps (above); the port
+  registers stay within their bar (32.3 of 35.5 ps).
 - The both-resets sweep over a clear's round tells set from "either" only, since the
   specification leaves the order free in that window.
 - Placed cells (116,349 in 1.0) are well above the first estimate of 85,000; the
@@ -133,10 +188,10 @@ Open, with the reason:
 - The timing models leave out the exceptions given with `-through` or `-to` (the clock
   crossing bounds), and the kit's one set of RC rules gives the same net capacitances at
   SS and FF.
-- CI judges release 1.2's constraints on the placed layout and its routed groups
-  (macros, grid, routing, slack, frozen); release 1.0's and 1.1's constraints and routed
-  groups run only in `make signoff`, where the constraint audit takes about 45 minutes a
-  configuration.
+- CI judges the newest configuration's (1.3's) constraints on the placed layout and its
+  routed groups (macros, grid, routing, slack, frozen); the earlier releases'
+  constraints and routed groups run only in `make signoff`, where the constraint audit
+  takes about 45 minutes a configuration.
 
 ## Use
 
@@ -146,24 +201,27 @@ machine's sign-off command `signoff`, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: model self-checks and vectors, then `signoff` on the locked limits, design description, every bench run, coverage and mutants of releases 1.0, 1.1 and 1.2 |
+| `make test` | the test command: model self-checks and vectors, then `signoff` on the locked limits, design description, every bench run, coverage and mutants of releases 1.0, 1.1 and 1.2, and the locked limits and design description of 1.3 (whose RTL and bench are 1.2's) |
 | `make synth floorplan place cts route final` | the full-size flow of release 1.0, one saved database a stage |
-| `make eco1`, `make eco2` | ECO 1 on the routed release 1.0 layout, ECO 2 on release 1.1's |
-| `make own-checks`, `make eco1-checks`, `make eco2-checks` | the own checks (Vt share, stage balance, duplicate table, clock report, scan shift, reset simulation; for 1.2 also the SRAM gates and advance, the changed nets' slew and window fill's gate) on each layout |
-| `make equivalence`, `make eco1-equivalence`, `make eco2-equivalence` | each release's final netlist against its RTL |
-| `make views`, `make eco1-views`, `make eco2-views` | the hand-off views in `build/views/`, `build/eco1/views/` and `build/eco2/views/` |
+| `make eco1`, `make eco2`, `make eco3` | ECO 1 on the routed release 1.0 layout, ECO 2 on release 1.1's, ECO 3 (spare groups) on release 1.2's |
+| `make own-checks`, `make eco1-checks`, `make eco2-checks`, `make eco3-checks` | the own checks (Vt share, stage balance, duplicate table, clock report, scan shift, reset simulation; from 1.2 also the SRAM gates and advance, the changed nets' slew and window fill's gate; for 1.3 also the spare table and the spare check) on each layout |
+| `make equivalence`, `make eco1-equivalence`, `make eco2-equivalence`, `make eco3-equivalence` | each release's final netlist against its RTL |
+| `make views`, `make eco1-views`, `make eco2-views`, `make eco3-views` | the hand-off views in `build/views/` and `build/ecoN/views/` |
 | `make eco2-measure` | the ECO 2 plan's input: the release 1.1 layout measured under the limit |
-| `make signoff` | every release from a clean checkout to GDS, its views, its whole sign-off (with `SIGNOFF_ARGS=--release` at the release bars) and its own checks |
+| `make eco3-leaves`, `make eco3-table`, `make eco3-spare-check` | ECO 3's leaf table of release 1.2, its spare table on the final layout, the spare check |
+| `make eco3-correlation SIGNOFF_TIMING=DIR`, `make eco3-skew SIGNOFF_TIMING=DIR`, `make eco3-insertion` | ECO 3's timing sessions against a sign-off run of release 1.2; the sink pair behind sign-off's clock skew figure; the insertion delay by gate chain |
+| `make signoff` | every release from a clean checkout to GDS, its views, its whole sign-off (with `SIGNOFF_ARGS=--release` at the release bars; 1.3 first) and its own checks, with each sign-off's time and peak memory in `build/signoff/NAME.time` |
 
 `build/` is a link to a folder under `/var/cache` on the development machines; on a clean
 checkout it is an ordinary folder and everything is rebuilt from the committed files. CI
-(`.ci/run`) runs the tests, the flow, both ECOs with their proofs and the own checks of
-release 1.2, early sign-off of release 1.2's constraints and its routed groups; the rest
-runs in `make signoff` (`runs/ci.rst`).
+(`.ci/run`) runs the tests, the flow, the three ECOs with their proofs and the own checks
+of releases 1.2 and 1.3, early sign-off of release 1.3's constraints and its routed
+groups; the rest runs in `make signoff` (`runs/ci.rst`). `make signoff` also needs
+OpenROAD on the path and `/usr/bin/time`.
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with floorplan, clocking and the two ECOs.
+- `doc/plan.rst`: the specification, with floorplan, clocking and the three ECOs.
 - `doc/interface.rst`: ports, fields, registers and the ordering rules.
 - `doc/integration.rst`: views, pins, budgets and the partition's rules, for each release.
 - `doc/design_review.rst`: the review findings, their fixes and covering runs.
