@@ -3,34 +3,40 @@ CI steps
 
 ``.ci/run`` installs make and pytest, stopping with its own message if either fails, then
 runs independent steps side by side within the machine's 15 cores, with the flow pinned
-to 8 threads and each own check and proof to 4. The routed groups run once, on the newest
-layout, because each sign-off run takes a large share of the memory. Early sign-off
-judges the constraints (sdc, constrained, exceptions) on the placed layout, and the routed
-groups are macros, grid, routing, slack and frozen. Times are from a clean clone of
-276485b with an empty HOME, 1,493 s in all:
+to 8 threads, each own check and proof to 4 and each ECO 3 timing session to 4. The
+routed groups run once, on the newest layout (release 1.3's), because each sign-off run
+takes a large share of the memory. Early sign-off judges the constraints (sdc,
+constrained, exceptions) on the placed layout, and the routed groups are macros, grid,
+routing, slack and frozen. Times are from a clean clone of 49b4c80 with an empty HOME,
+1,552 s in all, 19 of 19 steps passing; its ECO 3 layout equals the development tree's
+byte for byte (the same DEF), and so does its spare table:
 
 ========================================================  =======================  ======
 step                                                      runs beside              time
 ========================================================  =======================  ======
-patched sources and release 1.1's synthesis                                        17 s
-``make test`` (three releases' bench, coverage, mutants)  the flow                 514 s
-``make synth``                                            ``make test``            15 s
-``make place``                                            ``make test``            100 s
+patched sources and release 1.1's synthesis                                        12 s
+``make test`` (three releases' bench, coverage, mutants;  the flow                 472 s
+1.3's locked limits and design description)
+``make synth``                                            ``make test``            13 s
+``make place``                                            ``make test``            107 s
 ``make check-floorplan``                                  early sign-off, routing  20 s
-early sign-off of ``fassaite_armc_eco2``                  clock tree and routing   419 s
-``make final`` (clock tree, routing, report, GDS)         early sign-off           319 s
+early sign-off of ``fassaite_armc_eco3``                  clock tree and routing   341 s
+``make final`` (clock tree, routing, report, GDS)         early sign-off           257 s
 final netlist for the proof and the own checks                                     1 s
-``make equivalence``                                      the ECOs                 73 s
-``make own-checks CHECK_STAGE=final``                     the ECOs                 115 s
-``make eco1``                                             proof, own checks        62 s
-``make eco1-equivalence``                                 ``make eco2``            68 s
-``make eco2``                                             ECO 1 proof              57 s
-``make eco2-equivalence``                                 routed groups            65 s
-``make eco2-checks``                                      routed groups            158 s
-routed groups of ``fassaite_armc_eco2``                   ECO 2 proof and checks   819 s
+``make equivalence``                                      the ECOs                 53 s
+``make own-checks CHECK_STAGE=final``                     the ECOs                 91 s
+``make eco1``                                             proof, own checks        43 s
+``make eco1-equivalence``                                 ``make eco2``            54 s
+``make eco2``                                             ECO 1 proof              46 s
+``make eco2-equivalence``                                 ``make eco3``            54 s
+``make eco2-checks``                                      ``make eco3``            138 s
+``make eco3`` (leaf table of 1.2, the ECO, report, GDS)   ECO 2 proof and checks   239 s
+``make eco3-equivalence``                                 routed groups            51 s
+``make eco3-checks``                                      routed groups            331 s
+routed groups of ``fassaite_armc_eco3``                   ECO 3 proof and checks   747 s
 ========================================================  =======================  ======
 
-Release 1.0's and 1.1's routed groups, and the constraint audit (``sdc``,
+Release 1.0's, 1.1's and 1.2's routed groups, and the constraint audit (``sdc``,
 ``constrained``, ``exceptions``) on any routed layout, run in ``make signoff`` only; the
 audit alone takes about 57 minutes a configuration there. A step that fails shows the end
 of its log, and CI fails if any step failed.
