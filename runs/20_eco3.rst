@@ -43,7 +43,7 @@ simulation of the RTL and the netlist, every SRAM clock pin on its release 1.1 g
 every macro's advance within 10 ps of release 1.1 and every changed net at most 60 ps at
 SS, window fill's gate check, the spare table and the spare check (137 groups, 2,192
 cells, 274 flops, worst distance 24.43 um): all pass. ``make eco3-equivalence`` passes
-(eqcheck exit 0); it counts 31,655 stores in the ECO netlist against 31,381 in release
+(the checker exits 0); it counts 31,655 stores in the ECO netlist against 31,381 in release
 1.2's, the 274 spare flops, and compares none of them, since no output or macro pin
 depends on them.
 
