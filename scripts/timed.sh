@@ -2,6 +2,7 @@
 set -u
 record=$1
 shift
+mkdir -p "$(dirname "$record")" || exit 1
 used() { free -m | awk '/^Mem:/ { print $3 }'; }
 start_used=$(used)
 peak=$start_used
