@@ -306,7 +306,8 @@ ECO 3 review's findings, not the second review's.
        the leaf of ``low_odd[1][15]`` takes none. Sign-off times the layout before the
        goals are set.
      - correlation table of the ECO session against sign-off (worst 20 paths at SS and
-       FF) in the run record of ECO 3; sign-off ``slack`` on the ECO 3 layout
+       FF) in the run record of ECO 3; sign-off ``slack`` on the ECO 3 layout (runs 20,
+       21 and the release run 23)
    * - S2
      - The group grid gave the ring node no half pitch, so on a 20 um grid it got zero
        or two ``ring_clk`` spare flops, while ECO 1 alone added four ring flops.
@@ -328,7 +329,7 @@ ECO 3 review's findings, not the second review's.
        Where no leaf within the rules lies within 25 um (the west strip holds only port
        registers and registers below enable gates), a leaf buffer beside a trunk pin
        clocks the group's flops alone.
-     - the spare check; sign-off ``clocks`` on the ECO 3 layout
+     - the spare check; sign-off ``clocks`` on the ECO 3 layout (runs 20, 21 and 23)
    * - S4
      - About three quarters of a lane's registers sit below gates inferred from
        register enables. A spare flop placed there is clocked only while that enable is
@@ -342,4 +343,5 @@ ECO 3 review's findings, not the second review's.
      - The group was counted as 16 spare cells, while its list names 15.
      - minor
      - A group is one tie-low cell and 15 spare cells.
-     - sign-off ``frozen``, the cells added against the goal set from the plan
+     - sign-off ``frozen``, the cells added against the goal set from the plan (runs
+       20, 21 and 23)

@@ -270,10 +270,8 @@ Release 1.3
 -----------
 
 Release 1.3 is ECO 3 on the routed layout of release 1.2, with its own sign-off
-configuration, ``fassaite_armc_eco3``. Its release run (``make signoff
-SIGNOFF_ARGS=--release`` from a clean checkout) is still to be made; until then release
-1.2 is the newest signed-off release, and run 20 is the sign-off of the layout from the
-development tree. Its function, ports, pins, pin order and outline are those of release
+configuration, ``fassaite_armc_eco3``, signed off by run 23 from a clean checkout of
+commit 2914233. Its function, ports, pins, pin order and outline are those of release
 1.2, and so are the boundary budgets, clocks and resets.
 
 ECO 3 places groups of unused cells (spare cells) in the layout, so that the next change
@@ -338,6 +336,7 @@ From a clean checkout::
    make views          # the flow from synthesis to the final layout if needed, then the views
    make eco1-views     # ECO 1 on that layout, then release 1.1's views
    make eco2-views     # ECO 2 on release 1.1's layout, then release 1.2's views
+   make eco3-views     # ECO 3 on release 1.2's layout, then release 1.3's views
    make signoff        # every release's views, its whole sign-off and the own checks
 
 A flow stage is redone only when the content of its inputs has changed, and

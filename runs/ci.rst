@@ -47,9 +47,19 @@ Sign-off time and memory
 ``make signoff`` builds every layout and view first, then runs the four sign-offs one
 after another (release 1.3 first, so a failure of the newest shows early), each followed
 by its own checks, and writes each sign-off's wall time, the peak size of its largest
-process and the machine's peak memory in use to ``build/signoff/NAME.time``. Run 17 took
-157 minutes for three configurations (56, 49 and 50 minutes with their own checks); run
-21's sign-off of release 1.3 alone took 45 minutes, its largest process held 19.1 GB and
-the machine had 41.4 GB in use at its peak. Four configurations should take about 3.6
-hours. Two sign-offs side by side would pass the machine's 47 GB, so they do not run side
-by side; the release run of 1.3 records the time and memory of each.
+process and the machine's peak memory in use to ``build/signoff/NAME.time``. Run 23, the
+release run of 1.3, took 12,609 s (210 minutes) in all:
+
+=====================  ==========  ================  ===================
+configuration          wall time   largest process   machine peak in use
+=====================  ==========  ================  ===================
+fassaite_armc_eco3     2,807 s     19,003 MB         38,973 MB
+fassaite_armc          2,754 s     16,703 MB         41,453 MB
+fassaite_armc_eco1     2,784 s     17,085 MB         40,964 MB
+fassaite_armc_eco2     2,944 s     18,674 MB         39,847 MB
+=====================  ==========  ================  ===================
+
+(MB as ``free -m`` and ``/usr/bin/time`` count them.) Each sign-off alone reaches 39,000
+to 41,500 MB of the machine's 48,330 MB, so two side by side would not fit, and they do
+not run side by side; four in a row stay within four hours.
+
