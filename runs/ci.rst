@@ -9,8 +9,10 @@ takes a large share of the memory. Early sign-off judges the constraints (sdc,
 constrained, exceptions) on the placed layout, and the routed groups are macros, grid,
 routing, slack and frozen. Times are from a clean clone of 49b4c80 with an empty HOME,
 1,552 s in all, 19 of 19 steps passing; its ECO 3 layout equals the development tree's
-byte for byte (the same DEF), and so does its spare table. A dry run of efa9cf7, the
-release 1.3 records on the release commit, passed 19 of 19 steps in 1,701 s the same way:
+byte for byte (the same DEF), and so does its spare table. The table below is that run's;
+a later dry run of efa9cf7, the release 1.3 records on the release commit, passed 19 of
+19 steps in 1,701 s the same way.
+
 
 ========================================================  =======================  ======
 step                                                      runs beside              time
