@@ -13,7 +13,6 @@ byte for byte (the same DEF), and so does its spare table. The table below is th
 a later dry run of efa9cf7, the release 1.3 records on the release commit, passed 19 of
 19 steps in 1,701 s the same way.
 
-
 ========================================================  =======================  ======
 step                                                      runs beside              time
 ========================================================  =======================  ======
