@@ -3,30 +3,27 @@
 # must already be on the net. move: the existing pin leaves its net for the
 # port's new net, which the spare netlist drives.
 
-# DESCRIPTOR REGISTER (QN of desc_q[148] to desc_q[167], and inverters and
-# gates that expansion already has on them)
-tap x8_low_n[0] u_expand._0641_
-tap x8_low_n[1] u_expand._0642_
-tap x8_low_n[2] u_expand._0643_
-tap x8_high_n[4] u_expand._0645_
-tap x8_high_n[5] u_expand._0646_
-tap x8_high_n[6] u_expand._0647_
-tap x8_high_n[7] u_expand._0648_
-tap x8_high_n[8] u_expand._0649_
-tap x8_high_n[9] u_expand._0650_
-tap x8_true_3 _1014_
-tap y8_n_0 u_expand._0651_
-tap y8_true[1] _1000_
-tap y8_true[2] _1001_
-tap y8_true[3] _1002_
+# DESCRIPTOR REGISTER (QN of desc_q[148] to desc_q[167])
+tap x8_n[0] u_expand._0641_
+tap x8_n[1] u_expand._0642_
+tap x8_n[2] u_expand._0643_
+tap x8_n[3] u_expand._0644_
+tap x8_n[4] u_expand._0645_
+tap x8_n[5] u_expand._0646_
+tap x8_n[6] u_expand._0647_
+tap x8_n[7] u_expand._0648_
+tap x8_n[8] u_expand._0649_
+tap x8_n[9] u_expand._0650_
+tap y8_n[0] u_expand._0651_
+tap y8_n[1] u_expand._0652_
+tap y8_n[2] u_expand._0653_
+tap y8_n[3] u_expand._0654_
 tap wcode_n[0] u_expand._0655_
 tap wcode_n[1] u_expand._0656_
 tap wcode_n[2] u_expand._0657_
 tap hcode_n[0] u_expand._0658_
 tap hcode_n[1] u_expand._0659_
 tap hcode_n[2] u_expand._0660_
-tap wcode_zero net12165
-tap hcode_zero net12164
 
 # CORE
 tap accepted _0994_

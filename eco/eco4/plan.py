@@ -153,15 +153,11 @@ def rule(x8, y8, wcode, hcode):
 def check_detection(cells, drivers):
     misses = 0
     for x8, y8, wcode, hcode in itertools.product(range(1024), range(16), range(8), range(8)):
-        values = {"wcode_zero": int(wcode == 0), "hcode_zero": int(hcode == 0),
-                  "x8_true_3": (x8 >> 3) & 1}
-        for bit in range(3):
-            values[f"x8_low_n[{bit}]"] = 1 - ((x8 >> bit) & 1)
-        for bit in range(4, 10):
-            values[f"x8_high_n[{bit}]"] = 1 - ((x8 >> bit) & 1)
-        values["y8_n_0"] = 1 - (y8 & 1)
-        for bit in range(1, 4):
-            values[f"y8_true[{bit}]"] = (y8 >> bit) & 1
+        values = {}
+        for bit in range(10):
+            values[f"x8_n[{bit}]"] = 1 - ((x8 >> bit) & 1)
+        for bit in range(4):
+            values[f"y8_n[{bit}]"] = 1 - ((y8 >> bit) & 1)
         for bit in range(3):
             values[f"wcode_n[{bit}]"] = 1 - ((wcode >> bit) & 1)
             values[f"hcode_n[{bit}]"] = 1 - ((hcode >> bit) & 1)

@@ -10,15 +10,10 @@ module eco4_spares (
   input  logic scan_enable_ring,
   input  logic scan_core_in,
   input  logic scan_ring_in,
-  input  logic [2:0] x8_low_n,
-  input  logic [9:4] x8_high_n,
-  input  logic y8_n_0,
+  input  logic [9:0] x8_n,
+  input  logic [3:0] y8_n,
   input  logic [2:0] wcode_n,
   input  logic [2:0] hcode_n,
-  input  logic wcode_zero,
-  input  logic hcode_zero,
-  input  logic [3:1] y8_true,
-  input  logic x8_true_3,
   input  logic accepted,
   input  logic core_reset,
   input  logic snapshot_load,
@@ -39,53 +34,75 @@ module eco4_spares (
   output logic scan_ring_out
 );
 
-  // COLUMN RULE
-  // x8 + (1 << wcode) > 1024 is the carry out of x8 + (1 << wcode) - 1,
-  // whose mask bit k is wcode > k; the carry leaves bit 3 and must pass
-  // bits 4 to 9.
-  logic w_mask_1, w_mask_2, w_mask_3, w_over;
-  logic x_1, x_2, x_carry_1, x_carry_2, x_carry_3, x_carry_4;
-  logic x_ones_45, x_ones_67, x_ones_89, x_low_n, x_high_n, x_over;
+  // RELAYS
+  // Each descriptor field bit is tapped once, at the nearest group, and
+  // fanned out from there, to keep load off the register outputs.
+  logic w_2, w_1, w_0, h_2, h_1, h_0, h_0_n_relay;
+  logic y_0_n_relay, y_1_n_relay, y_3_n_relay, x_3_n_relay;
 
-  OAI22x1_ASAP7_75t_L spare_105_oai (.A1(wcode_n[2]), .A2(wcode_n[1]), .B1(wcode_n[2]), .B2(wcode_n[0]), .Y(w_over));
-  AOI22x1_ASAP7_75t_L spare_105_aoi (.A1(wcode_n[2]), .A2(wcode_n[1]), .B1(wcode_n[2]), .B2(wcode_n[0]), .Y(w_mask_2));
-  NAND2x1_ASAP7_75t_L spare_105_nand1 (.A(wcode_n[2]), .B(wcode_n[1]), .Y(w_mask_1));
-  INVx2_ASAP7_75t_L spare_105_inv1 (.A(wcode_n[2]), .Y(w_mask_3));
-  NOR2x1_ASAP7_75t_L spare_105_nor1 (.A(x8_low_n[0]), .B(wcode_zero), .Y(x_carry_1));
-  INVx2_ASAP7_75t_L spare_101_inv0 (.A(x8_low_n[1]), .Y(x_1));
-  INVx2_ASAP7_75t_L spare_101_inv1 (.A(x8_low_n[2]), .Y(x_2));
-  MAJx2_ASAP7_75t_L spare_092_maj (.A(x_1), .B(w_mask_1), .C(x_carry_1), .Y(x_carry_2));
-  MAJx2_ASAP7_75t_L spare_085_maj (.A(x_2), .B(w_mask_2), .C(x_carry_2), .Y(x_carry_3));
-  MAJx2_ASAP7_75t_L spare_093_maj (.A(x8_true_3), .B(w_mask_3), .C(x_carry_3), .Y(x_carry_4));
-  NOR2x1_ASAP7_75t_L spare_101_nor0 (.A(x8_high_n[4]), .B(x8_high_n[5]), .Y(x_ones_45));
-  NOR2x1_ASAP7_75t_L spare_101_nor1 (.A(x8_high_n[6]), .B(x8_high_n[7]), .Y(x_ones_67));
-  NOR2x1_ASAP7_75t_L spare_092_nor0 (.A(x8_high_n[8]), .B(x8_high_n[9]), .Y(x_ones_89));
-  NAND2x1_ASAP7_75t_L spare_092_nand0 (.A(x_ones_67), .B(x_ones_89), .Y(x_high_n));
-  NAND2x1_ASAP7_75t_L spare_093_nand0 (.A(x_carry_4), .B(x_ones_45), .Y(x_low_n));
-  NOR2x1_ASAP7_75t_L spare_093_nor0 (.A(x_low_n), .B(x_high_n), .Y(x_over));
+  INVx2_ASAP7_75t_L spare_105_inv0 (.A(wcode_n[2]), .Y(w_2));
+  INVx2_ASAP7_75t_L spare_105_inv1 (.A(wcode_n[1]), .Y(w_1));
+  NOR2x1_ASAP7_75t_L spare_105_nor1 (.A(wcode_n[0]), .B(1'b0), .Y(w_0));
+  BUFx4_ASAP7_75t_L spare_105_buf0 (.A(y8_n[0]), .Y(y_0_n_relay));
+  BUFx4_ASAP7_75t_L spare_105_buf1 (.A(y8_n[1]), .Y(y_1_n_relay));
+  XOR2x1_ASAP7_75t_L spare_105_xor (.A(y8_n[3]), .B(1'b0), .Y(y_3_n_relay));
+  INVx2_ASAP7_75t_L spare_113_inv0 (.A(hcode_n[2]), .Y(h_2));
+  INVx2_ASAP7_75t_L spare_113_inv1 (.A(hcode_n[1]), .Y(h_1));
+  XOR2x1_ASAP7_75t_L spare_113_xor (.A(hcode_n[0]), .B(1'b0), .Y(h_0_n_relay));
+  XNOR2x1_ASAP7_75t_L spare_113_xnor (.A(h_0_n_relay), .B(1'b0), .Y(h_0));
+  BUFx4_ASAP7_75t_L spare_092_buf0 (.A(x8_n[3]), .Y(x_3_n_relay));
+
+  // CODE MASKS
+  // Mask bit k of (1 << code) - 1 is code > k; masks and carries are
+  // inverted, as the register outputs are.
+  logic w_mask_1_n, w_mask_2_n, w_mask_3_n, w_nonzero, w_legal;
+  logic h_mask_1_n, h_mask_2_n, h_mask_3_n, h_nonzero, h_nonzero_buffered, h_legal, h_legal_buffered;
+
+  NOR2x1_ASAP7_75t_L spare_105_nor0 (.A(w_2), .B(w_1), .Y(w_mask_1_n));
+  AOI22x1_ASAP7_75t_L spare_105_aoi (.A1(w_2), .A2(w_2), .B1(w_1), .B2(w_0), .Y(w_mask_2_n));
+  XNOR2x1_ASAP7_75t_L spare_105_xnor (.A(w_2), .B(1'b0), .Y(w_mask_3_n));
+  NAND2x1_ASAP7_75t_L spare_105_nand0 (.A(w_mask_1_n), .B(wcode_n[0]), .Y(w_nonzero));
+  OAI22x1_ASAP7_75t_L spare_105_oai (.A1(w_2), .A2(w_2), .B1(w_1), .B2(w_0), .Y(w_legal));
+  NOR2x1_ASAP7_75t_L spare_113_nor0 (.A(h_2), .B(h_1), .Y(h_mask_1_n));
+  AOI22x1_ASAP7_75t_L spare_113_aoi (.A1(h_2), .A2(h_2), .B1(h_1), .B2(h_0), .Y(h_mask_2_n));
+  NOR2x1_ASAP7_75t_L spare_113_nor1 (.A(h_2), .B(1'b0), .Y(h_mask_3_n));
+  NAND2x1_ASAP7_75t_L spare_113_nand0 (.A(h_mask_1_n), .B(h_0_n_relay), .Y(h_nonzero));
+  BUFx4_ASAP7_75t_L spare_113_buf1 (.A(h_nonzero), .Y(h_nonzero_buffered));
+  OAI22x1_ASAP7_75t_L spare_113_oai (.A1(h_2), .A2(h_2), .B1(h_1), .B2(h_0), .Y(h_legal));
+  BUFx4_ASAP7_75t_L spare_113_buf0 (.A(h_legal), .Y(h_legal_buffered));
+
+  // COLUMN RULE
+  // x8 + (1 << wcode) > 1024 is the carry out of x8 + (1 << wcode) - 1. The
+  // carry leaves bit 3 and must pass bits 4 to 9; a zero wcode has none.
+  logic x_carry_2_n, x_carry_3_n, x_carry_4_n;
+  logic x_ones_45, x_ones_67, x_ones_89, x_high_n, x_carry_high, x_low_gated;
+
+  MAJx2_ASAP7_75t_L spare_092_maj (.A(x8_n[1]), .B(w_mask_1_n), .C(x8_n[0]), .Y(x_carry_2_n));
+  MAJx2_ASAP7_75t_L spare_101_maj (.A(x8_n[2]), .B(w_mask_2_n), .C(x_carry_2_n), .Y(x_carry_3_n));
+  MAJx2_ASAP7_75t_L spare_085_maj (.A(x_3_n_relay), .B(w_mask_3_n), .C(x_carry_3_n), .Y(x_carry_4_n));
+  NOR2x1_ASAP7_75t_L spare_101_nor0 (.A(x8_n[4]), .B(x8_n[5]), .Y(x_ones_45));
+  NOR2x1_ASAP7_75t_L spare_101_nor1 (.A(x8_n[6]), .B(x8_n[7]), .Y(x_ones_67));
+  NOR2x1_ASAP7_75t_L spare_092_nor0 (.A(x8_n[8]), .B(x8_n[9]), .Y(x_ones_89));
+  NAND2x1_ASAP7_75t_L spare_101_nand0 (.A(x_ones_67), .B(x_ones_89), .Y(x_high_n));
+  NOR2x1_ASAP7_75t_L spare_085_nor0 (.A(x_carry_4_n), .B(x_high_n), .Y(x_carry_high));
+  MAJx2_ASAP7_75t_L spare_086_maj (.A(x_ones_45), .B(w_nonzero), .C(1'b0), .Y(x_low_gated));
 
   // ROW RULE
-  // The same carry for y8 + (1 << hcode) - 1 over four bits.
-  logic h_mask_1, h_mask_2, h_mask_3, h_over;
-  logic y_2, y_3, y_carry_1, y_carry_2, y_carry_3, y_over;
+  // The same carry for y8 + (1 << hcode) - 1 over four bits; a zero hcode
+  // has none.
+  logic y_carry_2_n, y_carry_3_n, y_carry_4_n, y_over;
 
-  NAND2x1_ASAP7_75t_L spare_113_nand0 (.A(hcode_n[2]), .B(hcode_n[1]), .Y(h_mask_1));
-  AOI22x1_ASAP7_75t_L spare_113_aoi (.A1(hcode_n[2]), .A2(hcode_n[1]), .B1(hcode_n[2]), .B2(hcode_n[0]), .Y(h_mask_2));
-  OAI22x1_ASAP7_75t_L spare_113_oai (.A1(hcode_n[2]), .A2(hcode_n[1]), .B1(hcode_n[2]), .B2(hcode_n[0]), .Y(h_over));
-  INVx2_ASAP7_75t_L spare_113_inv0 (.A(hcode_n[2]), .Y(h_mask_3));
-  NOR2x1_ASAP7_75t_L spare_105_nor0 (.A(y8_n_0), .B(hcode_zero), .Y(y_carry_1));
-  BUFx4_ASAP7_75t_L spare_105_buf0 (.A(y8_true[2]), .Y(y_2));
-  BUFx4_ASAP7_75t_L spare_105_buf1 (.A(y8_true[3]), .Y(y_3));
-  MAJx2_ASAP7_75t_L spare_105_maj (.A(y8_true[1]), .B(h_mask_1), .C(y_carry_1), .Y(y_carry_2));
-  MAJx2_ASAP7_75t_L spare_113_maj (.A(y_2), .B(h_mask_2), .C(y_carry_2), .Y(y_carry_3));
-  MAJx2_ASAP7_75t_L spare_101_maj (.A(y_3), .B(h_mask_3), .C(y_carry_3), .Y(y_over));
+  MAJx2_ASAP7_75t_L spare_113_maj (.A(y_1_n_relay), .B(h_mask_1_n), .C(y_0_n_relay), .Y(y_carry_2_n));
+  MAJx2_ASAP7_75t_L spare_105_maj (.A(y8_n[2]), .B(h_mask_2_n), .C(y_carry_2_n), .Y(y_carry_3_n));
+  MAJx2_ASAP7_75t_L spare_107_maj (.A(y_3_n_relay), .B(h_mask_3_n), .C(y_carry_3_n), .Y(y_carry_4_n));
+  INVx2_ASAP7_75t_L spare_107_inv0 (.A(y_carry_4_n), .Y(y_over));
 
   // DETECTION
-  logic codes_ok, sizes_ok, illegal, illegal_buffered;
+  logic sizes_ok, codes_ok, illegal, illegal_buffered;
 
-  NOR2x1_ASAP7_75t_L spare_113_nor0 (.A(w_over), .B(h_over), .Y(codes_ok));
-  NOR2x1_ASAP7_75t_L spare_093_nor1 (.A(x_over), .B(y_over), .Y(sizes_ok));
-  NAND2x1_ASAP7_75t_L spare_093_nand1 (.A(sizes_ok), .B(codes_ok), .Y(illegal));
+  AOI22x1_ASAP7_75t_L spare_093_aoi (.A1(x_carry_high), .A2(x_low_gated), .B1(y_over), .B2(h_nonzero_buffered), .Y(sizes_ok));
+  MAJx2_ASAP7_75t_L spare_093_maj (.A(w_legal), .B(h_legal_buffered), .C(1'b0), .Y(codes_ok));
+  NAND2x1_ASAP7_75t_L spare_093_nand0 (.A(sizes_ok), .B(codes_ok), .Y(illegal));
   BUFx4_ASAP7_75t_L spare_093_buf0 (.A(illegal), .Y(illegal_buffered));
 
   // FLAG AND SNAPSHOT BIT
