@@ -58,12 +58,14 @@ $(EQ_RUN)/in/ref.v: $(RTL_FILES)
 	! grep -q '^stop' $(EQ_RUN)/in/ref.findings
 
 # NETLIST
-# A copy without the scan outputs, as the reference has none.
+# A copy without the scan outputs, as the reference has none. EQ_RENAMES, a
+# file of instance names and new names, renames registers in the copy.
 .PHONY: equivalence-netlist
 equivalence-netlist: $(if $(filter synth,$(EQ_STAGE)),,$(EQ_NETLIST))
 	@test -f $(EQ_NETLIST) || { echo "FAIL no $(EQ_STAGE) netlist $(EQ_NETLIST)"; exit 1; }
 	mkdir -p $(EQ_RUN)/in
 	$(PYTHON) tools/eqcheck/remove_port.py $(EQ_NETLIST) $(EQ_RUN)/in/$(EQ_STAGE).v scan_out
+	$(if $(EQ_RENAMES),$(PYTHON) tools/eqcheck/rename_instances.py $(EQ_RUN)/in/$(EQ_STAGE).v $(EQ_RENAMES))
 
 # PROOF
 # eqcheck refuses a path through a symbolic link, so it runs in the real
