@@ -133,9 +133,12 @@ eco4-macros:
 	$(PYTHON) eco/eco2/macro_table.py $(ECO2_MEASURE) $(ECO4_BUILD)/checks/macros/slow.log \
 		$(ECO4_BUILD)/checks/macros/fast.log $(ECO2_CHANGED_LIMIT) | tee $(ECO4_BUILD)/checks/macro_table.txt
 
+# The six used spare flops take their RTL registers' names from the map in
+# the proof's copy of the netlist; the unused ones stay outside every
+# compared cone.
 eco4-equivalence: eco4-synth $(ECO4_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory equivalence $(ECO4_CHECK_VARS) EQ_STAGE=final \
-		EQ_BUILD=$(ECO4_BUILD)/checks/equivalence RTL_FILES="$(ECO4_RTL_FILES)"
+		EQ_BUILD=$(ECO4_BUILD)/checks/equivalence RTL_FILES="$(ECO4_RTL_FILES)" EQ_RENAMES=eco/eco4/registers.txt
 
 # TABLES OF THE MAP
 # Timing sessions that agree with sign-off, on release 1.3's layout and on
