@@ -130,8 +130,9 @@ eco4-macros:
 		$(CHECK_PNR) eco/eco2/measure.tcl > $(ECO4_BUILD)/checks/macros/$$corner.log 2>&1 \
 			|| { tail -5 $(ECO4_BUILD)/checks/macros/$$corner.log; echo "FAIL measurement at $$corner"; exit 1; }; \
 	done
-	$(PYTHON) eco/eco2/macro_table.py $(ECO2_MEASURE) $(ECO4_BUILD)/checks/macros/slow.log \
-		$(ECO4_BUILD)/checks/macros/fast.log $(ECO2_CHANGED_LIMIT) | tee $(ECO4_BUILD)/checks/macro_table.txt
+	$(PYTHON) eco/eco4/macro_table.py $(ECO2_MEASURE) $(ECO4_BUILD)/checks/macros/slow.log \
+		$(ECO4_BUILD)/checks/macros/fast.log > $(ECO4_BUILD)/checks/macro_table.txt; status=$$?; \
+		cat $(ECO4_BUILD)/checks/macro_table.txt; exit $$status
 
 # The six used spare flops take their RTL registers' names from the map in
 # the proof's copy of the netlist; the unused ones stay outside every
