@@ -203,15 +203,15 @@ power and the IR drop) is an estimate.
 Release 1.1
 -----------
 
-Release 1.1 is ECO 1 on the routed layout of release 1.0. Its only change at the ports is
-in the ``STATUS`` register: bits 0 (``slot_error``) and 1 (``rec_overflow``) are
-write-one-to-clear from the ring, and bits 15:8 ignore writes. Software clears both
-flags by writing ``0x0003`` to address ``0x02``, without a core reset and without losing
-the CUs in flight. A clear lands in the core within 62.9 ns of the write's byte 3, and a
-``STATUS`` read whose byte 1 arrives 363 ns or more after byte 3 shows the flag clear
-unless an error has set it again since. The interface specification (section Clearing
-the error flags) gives the exact edges and the cases where a clear meets an error or a
-reset.
+Release 1.1 is ECO 1 on the routed layout of release 1.0, signed off by run 14 from commit
+fe3bf5a. Its only change at the ports is in the ``STATUS`` register: bits 0
+(``slot_error``) and 1 (``rec_overflow``) are write-one-to-clear from the ring, and bits
+15:8 ignore writes. Software clears both flags by writing ``0x0003`` to address ``0x02``,
+without a core reset and without losing the CUs in flight. A clear lands in the core
+within 62.9 ns of the write's byte 3, and a ``STATUS`` read whose byte 1 arrives 363 ns or
+more after byte 3 shows the flag clear unless an error has set it again since. The
+interface specification (section Clearing the error flags) gives the exact edges and the
+cases where a clear meets an error or a reset.
 
 ``make eco1-views`` writes release 1.1's hand-off set under ``build/eco1/views/`` from
 the ECO's database, with the same targets and read-back as above:
@@ -235,23 +235,55 @@ and moves none, so the power and IR figures above carry over as estimates for 1.
 ECO 1 on the routed release 1.0 layout added 53 cells (45 of the 47 copied cells, four
 scan flops, three hold buffers and one repair buffer), removed 6 swept cells, and moved or
 resized none; 122 nets were routed again. Setup at SS went from +12.4 to +10.8 ps and hold
-at FF stayed at +8.1 ps (run 14).
+at FF stayed at +8.1 ps (run 14). The goals are those of the specification's ECO 1
+section:
+
+=====================  ===========  =====
+change                 goal         ECO 1
+=====================  ===========  =====
+cells added            at most 56   53
+cells removed          at most 10   6
+cells moved, resized   0, 0         0, 0
+nets routed again      at most 160  122
+=====================  ===========  =====
 
 Release 1.2
 -----------
 
-Release 1.2 is ECO 2 on the routed layout of release 1.1, signed off by run 17. Its
-function and ports are those of release 1.1. Its constraints carry a clock path slew limit of 70 ps on both clocks in
-both modes (``set_max_transition -clock_path 70 [all_clocks]``), 10% of the core period
-rounded down, which every pin of both clock trees meets at SS, TT and FF. A top level
-that times the block flat, or that builds its own tree towards ``clk``, should keep the
-same limit on the block's clock ports.
+Release 1.2 is ECO 2 on the routed layout of release 1.1, signed off by run 17 from commit
+8d2e894. Its function and ports are those of release 1.1. Its constraints carry a clock
+path slew limit of 70 ps on both clocks in both modes
+(``set_max_transition -clock_path 70 [all_clocks]``), 10% of the core period rounded down,
+which every pin of both clock trees meets at SS, TT and FF. A top level that times the
+block flat, or that builds its own tree towards ``clk``, should keep the same limit on the
+block's clock ports.
 
 ECO 2 adds eleven clock buffers to the tree and four repair buffers, and moves or resizes
 no cell. Every SRAM macro keeps its clock gate, and its clock advance at SS stays within
 10 ps of release 1.1's. The boundary budgets, resets and scan chains are those of release
 1.1. The clock latency at the ports changes by a few picoseconds, so a top level must
 take release 1.2's timing models rather than release 1.1's.
+
+Release 1.1's tree had 60 pins over the limit at SS, on seven nets, up to 105.7 ps. ECO 2
+splits each of those nets with a second driver on its driver's input net, so no register
+or macro changes its depth in the tree. In run 17 the worst tree pin at SS went from 105.7
+to 69.0 ps, setup at SS from +10.8 to +5.8 ps, hold at FF from +8.1 to +0.6 ps (0.618 ps)
+and the port registers from 31.5 to 32.3 ps of their 35.5 ps. The release 1.2 bench adds a
+clear of ``rec_overflow`` against an overflowing ``rec_`` beat one ``clk`` edge before the
+clear lands, on that edge and one after, and an own check that window fill's gated clock
+stays still while its queue and template are idle. The goals are those of the
+specification's ECO 2 section:
+
+=================================  ===========================  =============
+goal                               limit                        ECO 2
+=================================  ===========================  =============
+cells added                        at most 19                   15
+cells removed, moved               0, 0                         0, 0
+cells resized                      at most 14                   0
+nets routed again                  at most 44                   35
+slew of a net made or changed, SS  60 ps                        59.5 ps
+SRAM clock advance at SS           within 10 ps of release 1.1  within 4.4 ps
+=================================  ===========================  =============
 
 ``make eco2-views`` writes release 1.2's hand-off set under ``build/eco2/views/`` from the
 ECO's database and the patched constraints:
@@ -312,10 +344,10 @@ leaf net, whole gate chain and slew at SS, and the next metal-only change starts
 it. The spare check (``make eco3-checks``, also run by ``make signoff``) reads the final
 layout.
 
-Only the new nets, the clock leaf nets that gained a spare flop and the trunk nets that
-gained a leaf buffer are routed again, and the router took up 16 nets beside them.
-Release 1.3 has its own timing models at SS and FF, and a top level should take them
-rather than release 1.2's.
+The ECO routes only the new nets, the clock leaf nets that gained a spare flop and the
+trunk nets that gained a leaf buffer, 383 nets. Sign-off counts 396 nets routed again, 13
+more than the ECO routed. Release 1.3 has its own timing models at SS and FF, and a top
+level should take them rather than release 1.2's.
 
 =============================  ===============================================================
 view                           release 1.3
@@ -327,6 +359,53 @@ timing models (SS, FF)         rebuilt from the ECO's extraction, committed in `
 constraints (func, shift)      release 1.2's
 GDS, netlist, SPEF, pin order  rebuilt; the netlist holds the spare groups
 =============================  ===============================================================
+
+In run 23 setup at SS went from +5.8 to +4.9 ps, hold at FF from 0.618 to 0.557 ps and
+the port registers from 32.3 to 32.0 ps of their 35.5 ps. The goals are those of the
+specification's ECO 3 section, and the spare flops' figures are read from the spare table
+as run 23 wrote it:
+
+=============================================  ====================  ===========
+goal                                           limit                 ECO 3
+=============================================  ====================  ===========
+spare groups of 16 cells                       137                   137
+cells added                                    exactly 2,206         2,206
+cells removed, moved, resized                  0, 0, 0               0, 0, 0
+nets routed again                              at most 407           396
+slew of a spare flop's leaf at SS              at most 60 ps         55.6 ps
+hold at FF and setup at SS on those leaves     at least 1 ps each    2.4, 7.8 ps
+standard cell to the nearest group             at most 25 um         24.43 um
+=============================================  ====================  ===========
+
+Each clock domain holds at least its quota of spare flops:
+
+==========================  =====  =====
+clock domain                quota  flops
+==========================  =====  =====
+lane 0's group gate         8      76
+lane 1's group gate         8      28
+lane 2's group gate         8      37
+lane 3's group gate         8      47
+lane 4's group gate         8      32
+sorter's group gate         8      29
+expansion's group gate      4      6
+window fill's group gate    4      11
+ungated ``clk`` tree        2      2
+``ring_clk``                6      6
+all                                274
+==========================  =====  =====
+
+Sign-off's clock skew figure, the spread of the ``clk`` register clock arrivals at SS, is
+81.1 ps in release 1.3 (81.3 ps in 1.2, 52.5 ps in 1.0 and 1.1). It runs from 231.0 ps at
+lane 4's stage 4 registers (``g_lane[4].u_lane.u_datapath.gap_s4[7][5]``), directly below
+lane 4's group gate, whose root ECO 2 split, to 312.1 ps at window fill's port register
+``u_fill.u_slots.wr_even[1]``, below an enable gate (``make eco3-skew``). No worst path
+in sign-off's timing joins the two. By kind of gate chain, registers directly below a
+group gate arrive from 251 ps and those below a second, enable-inferred gate up to
+335 ps, while the SRAM macros, advanced on purpose, arrive at 207 to 239 ps
+(``make eco3-insertion`` on the release 1.3 layout). The largest difference that a timed
+path crosses is from a lane 4 window macro (181 ps, early) to a loader register (322 ps),
+on the SRAM read path.
 
 Rebuilding the views
 --------------------

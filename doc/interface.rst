@@ -10,32 +10,32 @@ Ports
 
 All ``clk`` ports sit on the west edge in the order of the committed pin-order file.
 
-=================  =====  =====  ==========  ==========================================
-port               dir    bits   clock       description
-=================  =====  =====  ==========  ==========================================
-``clk``            in     1      -           core clock, 709 ps
-``rst_n``          in     1      -           core reset, active low, asynchronous
-``desc_valid``     in     1      clk         descriptor valid
-``desc_ready``     out    1      clk         descriptor ready, from a register
-``desc_data``      in     200    clk         CU descriptor
-``win_valid``      in     1      clk         window beat valid
-``win_ready``      out    1      clk         window beat ready, from a register
-``win_data``       in     256    clk         window beat
-``rec_valid``      in     1      clk         reconstructed edge beat valid (no ready)
-``rec_data``       in     160    clk         reconstructed edge beat
-``res_valid``      out    1      clk         result valid, from a register
-``res_ready``      in     1      clk         result ready
-``res_data``       out    80     clk         result
-``ring_clk``       in     1      -           ring clock, 10 ns, asynchronous to clk
-``ring_rst_n``     in     1      -           ring reset, active low, asynchronous
-``ring_in_valid``  in     1      ring_clk    ring byte in valid
-``ring_in_data``   in     8      ring_clk    ring byte in
-``ring_out_valid`` out    1      ring_clk    ring byte out valid, from a register
-``ring_out_data``  out    8      ring_clk    ring byte out, from a register
-``scan_en``        in     1      -           scan shift enable, 0 in functional mode
-``scan_in``        in     17     clk, ring   scan chain inputs (chain 16 on ring_clk)
-``scan_out``       out    17     clk, ring   scan chain outputs
-=================  =====  =====  ==========  ==========================================
+==================  =====  =====  ==========  ==========================================
+port                dir    bits   clock       description
+==================  =====  =====  ==========  ==========================================
+``clk``             in     1      -           core clock, 709 ps
+``rst_n``           in     1      -           core reset, active low, asynchronous
+``desc_valid``      in     1      clk         descriptor valid
+``desc_ready``      out    1      clk         descriptor ready, from a register
+``desc_data``       in     200    clk         CU descriptor
+``win_valid``       in     1      clk         window beat valid
+``win_ready``       out    1      clk         window beat ready, from a register
+``win_data``        in     256    clk         window beat
+``rec_valid``       in     1      clk         reconstructed edge beat valid (no ready)
+``rec_data``        in     160    clk         reconstructed edge beat
+``res_valid``       out    1      clk         result valid, from a register
+``res_ready``       in     1      clk         result ready
+``res_data``        out    80     clk         result
+``ring_clk``        in     1      -           ring clock, 10 ns, asynchronous to clk
+``ring_rst_n``      in     1      -           ring reset, active low, asynchronous
+``ring_in_valid``   in     1      ring_clk    ring byte in valid
+``ring_in_data``    in     8      ring_clk    ring byte in
+``ring_out_valid``  out    1      ring_clk    ring byte out valid, from a register
+``ring_out_data``   out    8      ring_clk    ring byte out, from a register
+``scan_en``         in     1      -           scan shift enable, 0 in functional mode
+``scan_in``         in     17     clk, ring   scan chain inputs (chain 16 on ring_clk)
+``scan_out``        out    17     clk, ring   scan chain outputs
+==================  =====  =====  ==========  ==========================================
 
 A transfer on a valid/ready port takes place in a cycle where both are high at the
 rising edge of ``clk``. Once ``desc_valid`` or ``win_valid`` is high, it stays high and
@@ -68,9 +68,30 @@ bits         field  description
 ===========  =====  =================================================================
 
 The fields marked ``+`` are per base, counted from the base's offset. The vector of a
-list that the base does not use is ignored. A CU must lie inside its CTU row
-(``8*y8 + height <= 128``) and inside 8,192 columns. Reference indices stay with the
-partition, which fetched the windows.
+list that the base does not use is ignored. Reference indices stay with the partition,
+which fetched the windows.
+
+A CU must lie inside its CTU row and inside 8,192 columns, with width ``8 << wcode`` and
+height ``8 << hcode``. A descriptor breaks this rule when:
+
+- ``wcode`` is above 4,
+- ``hcode`` is above 4,
+- ``8*y8 + height`` is above 128, or
+- ``8*x8 + width`` is above 8,192.
+
+A CU that ends exactly on the CTU row's last line or on column 8,191 is legal. Every
+descriptor, legal or not, is processed and returns one result in acceptance order. From
+release 1.4 an accepted descriptor that breaks the rule also sets ``desc_error`` in
+``STATUS``.
+
+Release 1.3 was measured on its RTL (release 1.1's patched RTL) with one descriptor of
+each kind that breaks the rule (``wcode`` above 4, ``hcode`` above 4, the row rule, the
+column rule, all at once), each between legal ones, for both classes. Every one returned
+one result in acceptance order at the class's latency (69 and 125 cycles), the next
+descriptor was accepted at the sequencer's spacing, and the next legal results were
+bit-exact. The result of a descriptor that breaks the rule is not specified. With a
+template side in use, a row past 127 reads rows 0 to 7 of the edge store and a column past
+8,191 reads line buffer words that no legal beat writes.
 
 Window beat
 -----------
@@ -160,27 +181,32 @@ address  name        type  reset   bits
 =======  ==========  ====  ======  ======================================================
 0x00     ``ID``      RO    0x0A7C  block identifier
 0x01     ``CONFIG``  RW    0x0003  ``[0]`` above_en, ``[1]`` left_en, others read zero
-0x02     ``STATUS``  RW1C  0x0000  ``[0]`` slot_error, ``[1]`` rec_overflow (write 1 to
-                                   clear), ``[15:8]`` results delivered since the core
-                                   reset, modulo 256 (read only)
+0x02     ``STATUS``  RW1C  0x0000  ``[0]`` slot_error, ``[1]`` rec_overflow, ``[2]``
+                                   desc_error (write 1 to clear), ``[15:8]`` results
+                                   delivered since the core reset, modulo 256 (read
+                                   only)
 =======  ==========  ====  ======  ======================================================
 
 Other addresses read zero and ignore writes. ``slot_error`` is set by a window beat for
-another slot than the one being filled, at the ``clk`` edge that transfers the beat, and
-``rec_overflow`` by a ``rec_`` beat that finds the queue full, at the second ``clk`` edge
-after the edge that takes the beat. Both stay set until a core reset or a clear from the
-ring. ``STATUS`` reaches the ring through a continuous snapshot, at most 300 ns old.
-After a ring reset ``STATUS`` reads zero until the first snapshot lands, five to ten ring
-cycles after ``ring_rst_n`` rises.
+another slot than the one being filled, at the ``clk`` edge that transfers the beat.
+``rec_overflow`` is set by a ``rec_`` beat that finds the queue full, at the second
+``clk`` edge after the edge that takes the beat. ``desc_error`` is set by an accepted
+descriptor that breaks the rule of the section Descriptor, at the first ``clk`` edge
+after the edge that transfers the descriptor. Each flag stays set until a core reset or
+a clear from the ring. ``STATUS`` reaches the ring through a continuous snapshot, at most
+300 ns old. After a ring reset ``STATUS`` reads zero until the first snapshot lands, five
+to ten ring cycles after ``ring_rst_n`` rises.
 
-Release 1.0 has ``STATUS`` read only, with both flags sticky until a core reset. From
-release 1.1 bits 0 and 1 are write-one-to-clear: a write to ``STATUS`` with data bit 0
-or 1 set clears that flag, a 0 leaves it as it is, and bits 15:8 ignore writes.
+Release 1.0 has ``STATUS`` read only, with both of its flags sticky until a core reset.
+From release 1.1 the flags are write-one-to-clear: a write to ``STATUS`` with a flag's
+data bit set clears that flag, a 0 leaves it as it is, and bits 15:8 ignore writes.
+``desc_error`` is new in release 1.4, and releases 1.0 to 1.3 read 0 in bit 2.
 
 Clearing the error flags
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A clear travels to the core with the configuration. Byte 3 of the write sets a pending
+A clear travels to the core with the configuration, by the same path for all three flags,
+and the steps and bounds below hold for each of them. Byte 3 of the write sets a pending
 bit for each flag in the ring node. The ring node loads ``CONFIG`` and the pending bits
 into its hold register once in every handshake round, and clears exactly the pending
 bits that this load took, so a clear written in the cycle of a load waits for the next
@@ -244,7 +270,7 @@ two clears close together                 A clear written before an earlier one 
                                           lands in the next round. Neither is lost,
                                           and each lands within 62.9 ns of its own
                                           byte 3.
-clear and a core reset                    The core reset clears both flags, and a
+clear and a core reset                    The core reset clears every flag, and a
                                           clear that lands while it is asserted has
                                           no effect. The handshake runs on through
                                           the reset and the core applies every copy

@@ -40,8 +40,9 @@ routed groups of ``fassaite_armc_eco3``                   ECO 3 proof and checks
 
 Release 1.0's, 1.1's and 1.2's routed groups, and the constraint audit (``sdc``,
 ``constrained``, ``exceptions``) on any routed layout, run in ``make signoff`` only; the
-audit alone takes about 57 minutes a configuration there. A step that fails shows the end
-of its log, and CI fails if any step failed.
+audit alone takes about 45 minutes a configuration there (``sdc`` ended 2,632 to 2,822 s
+into each sign-off of run 23). A step that fails shows the end of its log, and CI fails if
+any step failed.
 
 Sign-off time and memory
 ------------------------
@@ -62,6 +63,14 @@ fassaite_armc_eco2     2,944 s     18,674 MB         39,847 MB
 =====================  ==========  ================  ===================
 
 (MB as ``free -m`` and ``/usr/bin/time`` count them.) Each sign-off alone reaches 39,000
-to 41,500 MB of the machine's 48,330 MB, so two side by side would not fit, and they do
-not run side by side; four in a row stay within four hours.
+to 41,500 MB of the machine's 48,330 MB, so two side by side would not fit, and the
+sign-offs run one at a time.
+
+The four sign-offs took 11,289 s together, 2,822 s or about 47 minutes each, and the
+layouts, views and own checks took the other 22 minutes. The release run grows by about 47
+minutes with each configuration, so five configurations come to about 4.3 hours and six
+to about 5 hours. A session is eight hours, and the release run is started at the
+beginning of one. A sixth configuration therefore needs about 5 hours of the session,
+and its sign-off runs alone like the others, because each peaks near 40 GB of the
+machine's 48 GB.
 
