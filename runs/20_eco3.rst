@@ -33,6 +33,14 @@ both modes. The insertion report (``make eco3-insertion``) puts every ``clk`` si
 248 and 337 ps at SS, the spare flops among them, and the SRAM macros at 207 to 240 ps, as
 in release 1.2.
 
+Correction: the flop counts in the table above, the 2.5 and 8.9 ps and the 248 to 337 ps
+were copied from an earlier trial's spare table and insertion report. The spare table of
+this run's layout, which runs 21 and 23 reproduced and ``runs/spare_table.txt`` holds,
+gives 76, 28, 37, 47 and 32 flops below the lanes' gates, 29 below the sorter's, 6 below
+expansion's, 11 below window fill's, 2 on the ungated ``clk`` tree and 6 on ``ring_clk``
+(274), at least 2.4 ps of hold and 7.8 ps of setup; the insertion report of that layout
+puts the ``clk`` sinks between 251 and 335 ps and the SRAM macros at 207 to 239 ps.
+
 Checks
 ------
 
