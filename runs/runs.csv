@@ -26,3 +26,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 21_eco3_record,2026-12-25,f1dd492 (RTL 5d2f725 with the ECO 1 patch),ECO 3 layout; whole sign-off --record (pass),4.9,0,0.6,0,0,20851,118617,70.5
 22_release_1_3_failed,2026-12-26,97368e5 (RTL 5d2f725 with the ECO 1 patch),make signoff --release of four configurations: layouts and own checks pass; no sign-off ran (time record folder missing),,,,,,,,
 23_release_1_3,2026-12-26,2914233 (RTL 5d2f725 with the ECO 1 patch),whole sign-off --release of four configurations (pass),4.9,0,0.6,0,0,20851,118617,70.5
+24_eco4,2026-12-26,6387173 (RTL 5d2f725 with the ECO 1 and ECO 4 patches),ECO 4 layout; whole sign-off --record (pass),6.7,0,0.6,0,0,20851,118617,70.5

@@ -91,3 +91,26 @@ fassaite_armc_eco3,uni16_latency_excess,17.8
 fassaite_armc_eco3,uni16_latency_spread,0
 fassaite_armc_eco3,uni16_rate_excess,0.8
 fassaite_armc_eco3,wire_length_um,972795
+fassaite_armc_eco4,bench_bi16_interval,104
+fassaite_armc_eco4,bench_bi16_latency_max,125
+fassaite_armc_eco4,bench_bi16_latency_min,125
+fassaite_armc_eco4,bench_lanes,5
+fassaite_armc_eco4,bench_uni16_interval,52
+fassaite_armc_eco4,bench_uni16_latency_max,69
+fassaite_armc_eco4,bench_uni16_latency_min,69
+fassaite_armc_eco4,cell_area_um2,20851.3
+fassaite_armc_eco4,core_area_um2,58051.3
+fassaite_armc_eco4,die_area_um2,59161.1
+fassaite_armc_eco4,excepted_endpoints,96
+fassaite_armc_eco4,exceptions,9
+fassaite_armc_eco4,hold_slack_ns,0.000557
+fassaite_armc_eco4,max_delays_ns,10.709
+fassaite_armc_eco4,period_ns,0.709
+fassaite_armc_eco4,power_mw,149.125
+fassaite_armc_eco4,setup_slack_ns,0.006737
+fassaite_armc_eco4,synth_cells,102491
+fassaite_armc_eco4,timed_endpoints,126476
+fassaite_armc_eco4,uni16_latency_excess,17.8
+fassaite_armc_eco4,uni16_latency_spread,0
+fassaite_armc_eco4,uni16_rate_excess,0.8
+fassaite_armc_eco4,wire_length_um,974586
