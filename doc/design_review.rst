@@ -345,3 +345,56 @@ ECO 3 review's findings, not the second review's.
      - A group is one tie-low cell and 15 spare cells.
      - sign-off ``frozen``, the cells added against the goal set from the plan (runs
        20, 21 and 23)
+
+ECO 4 review
+------------
+
+The change of release 1.4 (the descriptor error flag from the spare cells in metal only,
+specification section ECO 4) was reviewed with the same method, before the map was made.
+In this section F1 to F4 name the ECO 4 review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A 5% allowance on nets routed again fails the goal before any run. The map comes
+       to about 110 to 125 nets, so 5% allows 5 or 6 more, while the router took up 16
+       beside 388 planned nets in ECO 3's trial 6 and 13 beside 383 in its final layout.
+     - serious
+     - The allowance is an absolute 16 on top of the map's count (72 new, 39 tapped and
+       11 tie nets, 122), so the goal is 138. The goals were set before the first
+       sign-off run and not moved after it.
+     - sign-off ``frozen`` and ``goals`` on the ECO 4 layout (run 24); the map's net
+       count in ``runs/eco4_map.txt``
+   * - F2
+     - Mending one scan link does not raise the block's hold: with the lane 4 to lane 3
+       link at +5 ps the next is at +0.81 ps, and 17 of the 20 worst hold endpoints at
+       FF are scan ``SI`` pins under 5 ps.
+     - minor
+     - The single-link repair is dropped from ECO 4 and the thin hold stays listed. The
+       new scan links keep at least 5 ps of hold at FF.
+     - sign-off ``slack`` (hold at FF) on the 1.4 layout against 1.3's (run 24); the scan
+       links in ``runs/eco4_map.txt``
+   * - F3
+     - A spare buffer cannot stand beside a net's driver, as spare cells do not move, so
+       a tap on a net with under 20 ps of setup still carries up to 25 um of wire.
+     - minor
+     - A tap is judged with the wire to its spare included, on timing that agrees with
+       sign-off's, and must leave 20 ps of setup at SS; each field bit is tapped once.
+     - the taps in ``runs/eco4_map.txt`` (at least 39.9 ps); sign-off ``slack`` (setup
+       at SS, run 24)
+   * - F4
+     - Release 1.3's spare check misleads on 1.4: group 090 has no unused flop, so "a
+       group lacks a kind" fires on unused cells alone, and with group 123's flops used
+       the planted ring fault would leave the quota met.
+     - minor
+     - The 1.4 check counts kinds over used and unused cells, holds unused cells to the
+       1.3 rules and used ones to ordinary logic; the ring fault removes group 123, which
+       keeps the unused ``ring_clk`` flops.
+     - the 1.4 spare check and its four planted faults in ``fassaite_armc_eco4`` (run 24)

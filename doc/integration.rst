@@ -407,6 +407,47 @@ group gate arrive from 251 ps and those below a second, enable-inferred gate up 
 path crosses is from a lane 4 window macro (181 ps, early) to a loader register (322 ps),
 on the SRAM read path.
 
+Release 1.4
+-----------
+
+Release 1.4 is ECO 4 on the routed layout of release 1.3, with its own sign-off
+configuration, ``fassaite_armc_eco4``. Run 24 signed it off alone from commit 6387173;
+the release run of all five configurations is still to come. Its ports, pins, pin order,
+outline, boundary budgets, clocks, resets and constraints are those of release 1.3. The
+only change a partition sees is ``STATUS`` bit 2, ``desc_error``, set by an accepted
+descriptor that breaks the size rules and cleared like bits 0 and 1 (the interface
+specification, sections Descriptor and Registers). Releases 1.0 to 1.3 read 0 there.
+
+ECO 4 rewires 72 spare cells of release 1.3 in the metal and via layers alone: no cell
+is added, removed, moved or resized, the fill and the clock tree stay, and 125 nets are
+routed again (at most 138 allowed). The six new state bits are spare flops: the flag and
+its snapshot bit in group 090 on the ungated ``clk`` tree, and four ``ring_clk`` bits in
+groups 129 and 130, which join scan chains 7 and 16 (1,868 and 59 flops). After it the
+layout keeps 268 unused spare flops, none on the ungated ``clk`` tree and two on
+``ring_clk``.
+
+=============================  ===============================================================
+view                           release 1.4
+=============================  ===============================================================
+abstract (LEF)                 equal to release 1.0's, line for line
+timing models (SS, FF)         rebuilt from the ECO's extraction, committed in ``views/eco4/``
+constraints (func, shift)      release 1.2's
+GDS, netlist, SPEF, pin order  rebuilt; the netlist holds the used spare cells under their
+                               spare names (``spare_NNN_kind``)
+=============================  ===============================================================
+
+In run 24 setup at SS is +6.7 ps (+4.9 ps in 1.3), hold at FF +0.557 ps, the port
+registers 31.9 of 35.5 ps and the power at TT 149.1 mW. The goals are those of the
+specification's ECO 4 section:
+
+===============================  ==============  ======
+goal                             limit           ECO 4
+===============================  ==============  ======
+cells added, removed             0, 0            0, 0
+cells moved, resized             0, 0            0, 0
+nets routed again                at most 138     125
+===============================  ==============  ======
+
 Rebuilding the views
 --------------------
 
@@ -416,6 +457,7 @@ From a clean checkout::
    make eco1-views     # ECO 1 on that layout, then release 1.1's views
    make eco2-views     # ECO 2 on release 1.1's layout, then release 1.2's views
    make eco3-views     # ECO 3 on release 1.2's layout, then release 1.3's views
+   make eco4-views     # ECO 4 on release 1.3's layout, then release 1.4's views
    make signoff        # every release's views, its whole sign-off and the own checks
 
 A flow stage is redone only when the content of its inputs has changed, and

@@ -887,3 +887,137 @@ Checks
   at most 407 nets routed again (383 planned and an allowance of 24).
 - Views: the LEF equals release 1.0's; the SS and FF timing models are committed under
   ``views/eco3/`` and rebuilt in every sign-off run.
+
+ECO 4: descriptor error flag in metal only
+------------------------------------------
+
+Release 1.4 adds ``STATUS`` bit 2, ``desc_error``, a sticky flag for an accepted descriptor
+that breaks the interface's size rules, and builds it from release 1.3's spare cells in the
+metal and via layers alone. It is the first use of the spares. Its configuration is
+``fassaite_armc_eco4``, with the same locked limits under that name. The interface
+specification gives the bit, its set edge and its clear.
+
+Function
+~~~~~~~~
+
+The RTL change is ``eco/eco4/rtl.patch`` on release 1.1's patched RTL (release 1.2's and
+1.3's). Expansion sets ``desc_error`` on the free ``clk`` at the edge after the transfer,
+from ``acc_q`` (high for exactly one cycle per accepted descriptor) and the fields of
+``desc_q``, which the transfer loads. The clear travels ECO 1's path: ``write_low_q``,
+``clear_pending`` and ``cfg_hold`` each gain a bit (``cfg_hold`` is 5 bits, clears in
+``[4:2]``), and ``flag_clear[2]`` clears the flag at the copy. The snapshot
+``status_hold``/``status_q`` gains bit 10, which a ``STATUS`` read returns in data bit 2.
+Set wins over a clear on the same edge. No other register changes.
+
+A descriptor breaks the rules when ``wcode > 4``, ``hcode > 4``, ``y8 + (1 << hcode) >
+16`` or ``x8 + (1 << wcode) > 1024``. The last two are the carries out of ``y8 + (1 <<
+hcode) - 1`` over 4 bits and ``x8 + (1 << wcode) - 1`` over 10 bits. The addend is a
+mask whose bit k is ``code > k``, so each carry is a chain of majority gates (one per
+low bit) and, for ``x8``, an AND of bits 4 to 9. A zero code has no carry, so the chains
+are gated by ``code != 0`` at the end.
+
+Spare map
+~~~~~~~~~
+
+The change is a hand-made netlist of spare instances, ``eco/eco4/spares.v``, with its
+ports tied to layout nets in ``eco/eco4/layout_nets.txt``. ``make eco4-plan`` checks
+both (every cell a spare of its group's kind, every input driven, no clock pin moved)
+and tries all 2^20 field values against the rules and every next state against the
+RTL's; it fails on a netlist with one gate input moved. The map uses 72 cells of 11
+groups and 72 new nets, taps 39 existing nets and moves 3 pins:
+
+=========================  ======================  ===========================================
+part                       groups                  cells
+=========================  ======================  ===========================================
+field relays, code masks   105, 113                each field bit tapped once; relays and the
+                                                   mask, nonzero and legal terms of both codes
+column and row carries     092, 101, 085, 086,     6 majority gates, the x8 bits 4 to 9, the
+                           105, 113, 107           gates by ``code != 0``
+detection                  093                     sizes and codes combined, buffered to 090
+flag and snapshot bit      090                     both ungated ``clk`` spare flops, the set,
+                                                   hold and reset terms
+ring bits                  129, 130                the four ``ring_clk`` flops, their hold
+                                                   terms, the clear, the read of bit 2
+=========================  ======================  ===========================================
+
+- The flag and its ``status_hold`` bit are group 090's two flops. ``write_low_q[2]``
+  and ``clear_pending[2]`` are group 130's, ``status_q[10]`` and ``cfg_hold[4]`` group
+  129's. Group 123 keeps the two unused ``ring_clk`` flops.
+- Every enable is an AOI22 or OAI22 hold term, with the enable net that synthesis made
+  for the clock gate of the word the bit joins. Resets are in the D logic. No clock pin
+  changes its net.
+- Each descriptor field bit is tapped once, at the nearest group (105 for ``wcode`` and
+  ``y8``, 113 for ``hcode``, 092 and 101 for ``x8``), and fanned out from there. The
+  register outputs are inverted (QN), so the masks and carries run inverted too.
+- The ``STATUS`` read adds bit 2 at ``ring_out_data[2]``'s D input through an XOR. The
+  old bit is zero whenever the new term (a local ``STATUS`` read in byte 2 with the
+  flag set) is one, so the XOR acts as an OR; the proof below covers it.
+- Scan: the two core flops join a ``clk`` chain between ``u_fill.u_slots.even_used_q[5]``
+  and ``even_used_q[14]``, on leaves 22 and 21 of the ungated tree beside the group.
+  The four ring flops join chain 16 between ``clear_pending[0]`` and
+  ``clear_pending[1]``.
+
+The map's tables (``make eco4-map-tables``, committed as ``runs/eco4_map.txt``) list each
+cell with its group and the farthest pin it serves, each tapped net with its slack before
+and after, the moved pins, the scan links and the spares left.
+
+Timing
+~~~~~~
+
+The map is saved before routing (``6_0_eco4_map.odb``) and timed at SS and FF on
+release 1.3's extracted parasitics, with the changed nets estimated from placement. The
+first netlist missed the 709 ps period by 0.5 ps there: it tapped the expansion's
+``wcode == 0`` AND gate, whose x1 output then drove 12 um more, and its x1 relays drove
+the code bits 35 um to group 113. The final netlist taps each field bit once and gates
+the zero codes at the end, and kept 110 ps on the placed map. On the routed layout of
+run 24, timed in sessions that agree with sign-off's (``make eco4-map-tables``), the
+detection path keeps 140.7 ps at SS, so the registered fallback is not needed and the
+flag is set at the first edge after the transfer. Sign-off's setup at SS is +6.7 ps and
+hold at FF +0.557 ps in run 24, as in release 1.3 or better.
+
+- Every tapped net keeps at least 39.9 ps of setup at SS (the rule is 20 ps with the
+  wire to the nearest usable spare). The worst, ``desc_q[153]``'s output, went from 64.0
+  to 39.9 ps; it feeds window fill's ``above_addr``.
+- Every new scan link keeps at least 11.4 ps of hold at FF (the rule is 5 ps).
+- The block's worst setup at SS in these sessions moves from 7.75 to 7.66 ps and its
+  worst hold at FF stays at 0.56 ps. The plan's rule that no existing endpoint lose
+  more than 1 ps is not met: 400 endpoints lose more than 1 ps of setup at SS (at most
+  39.8 ps, on paths with hundreds of ps left, and none below 39.9 ps afterwards), and 2
+  lose more than 1 ps of hold at FF (the scan link into ``clear_pending[1]``, which now
+  comes from a spare flop, 21.6 to 16.7 ps, and one window fill input, 45.7 to 44.6 ps).
+  Every tap adds a pin and wire to a net that existing paths use, so the rule cannot
+  hold for them with spares up to 25 um away.
+
+Spares left
+~~~~~~~~~~~
+
+After ECO 4 the layout keeps 268 unused spare flops: none on the ungated ``clk`` tree,
+2 on ``ring_clk`` (group 123) and the rest below the group gates as in release 1.3. Of
+the logic spares, 128 MAJ, 131 AOI22, 132 OAI22, 134 XOR2 and 134 XNOR2, and 261 to 267
+of each of the paired kinds remain. A further change of function on the ungated ``clk``
+tree or one needing more than two ``ring_clk`` bits needs new base layers.
+
+Checks
+~~~~~~
+
+- The bench covers every rule alone, each exact boundary as legal, a clear on the set's
+  edge and the next, a clear while the flag is clear, a clear of all three bits at once,
+  each reset alone and both together with a flag set and a clear in flight, an access in
+  the first cycle after each reset, and a sustained workload with illegal descriptors
+  mixed in.
+- The spare check reads the 1.4 layout: a group's kinds are counted over used and unused
+  cells, unused cells are held to release 1.3's rules, used ones to ordinary logic (no
+  floating input, no open output, the clock pin on its 1.3 leaf), and the unused spare
+  flops to ``eco/eco4/quotas.txt`` (``clk`` 0, ``ring_clk`` 2). Its faults: group 123
+  removed, an unused flop below an enable gate, an unused input floating, an input of a
+  used cell floating.
+- Release 1.3's own checks run again on the 1.4 layout, the scan shift through all 17
+  chains with their new lengths among them.
+- Equivalence of the ECO netlist with the 1.4 patched RTL; the unused spare flops are
+  outside every compared cone.
+- ``[frozen]``: start is the routed release 1.3 database; ports' pins, pin order,
+  outline, placement, base layers and the clock tree kept. Goals set from the map before
+  the first sign-off run: no cell added, removed, moved or resized, and at most 138 nets
+  routed again (the map's 72 new, 39 tapped and 11 tie nets, and an absolute 16).
+- Views: the LEF equals release 1.0's; the SS and FF timing models are committed under
+  ``views/eco4/``.

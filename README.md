@@ -44,6 +44,7 @@ for all four. The goals of each ECO are in the integration notes, under its rele
 
 ## Releases
 
+- 1.4, in work: ECO 4 builds `STATUS` bit 2, `desc_error`, from 72 of ECO 3's spare cells in metal only. Run 24 signed it off alone from commit 6387173 (setup +6.7 ps, hold +0.557 ps, 125 nets routed again, no cell added or moved); the release run of all five configurations is still to come.
 - 1.3, commit 2914233, run 23: ECO 3 adds 137 groups of spare cells (274 spare flops) for metal-only changes.
 - 1.2, commit 8d2e894, run 17: ECO 2 brings every clock tree pin under 70 ps of slew.
 - 1.1, commit fe3bf5a, run 14: ECO 1 makes `STATUS` bits 0 and 1 write-one-to-clear.
@@ -55,17 +56,21 @@ Closed: the specification, the interface specification, the reference and schedu
 models, the RTL (frozen at 5d2f725), the testbench, the constraints of both modes, the
 flow to a routed and merged GDS with scan, the hand-off views, and ECOs 1 to 3 with their
 sign-off configurations, goals and review rows. All four releases pass the whole sign-off
-at the release bars in run 23. Every own check passes on each final layout and was seen
+at the release bars in run 23. ECO 4's RTL, bench, spare netlist, map, checks, proof and
+configuration are done, and run 24 gave SIGNOFF PASS for `fassaite_armc_eco4` alone. Every own check passes on each final layout and was seen
 to fail on a bad input. CI takes about 30 minutes.
 
 Open:
 
-- Release 1.4 (ECO 4, the descriptor error flag, from spare cells in metal only) is in work.
+- Release 1.4 is not released yet: its release run (`make signoff SIGNOFF_ARGS=--release`, five configurations, about 4.3 hours) has not run.
+- ECO 4 misses the plan's rule that no existing endpoint lose more than 1 ps: 400 lose more than 1 ps of setup at SS (up to 39.8 ps, none below 39.9 ps left) and 2 more than 1 ps of hold at FF, while the block's worst slacks do not move (`runs/24_eco4.rst`).
+- After ECO 4 the ungated `clk` tree holds no unused spare flop and `ring_clk` two, so a further change there needs new base layers.
+- ECO 2's and ECO 3's SRAM tables pipe into `tee`, so their targets pass on a failing line; their tables in run 23 hold none.
 - ECO 3 departs from the plan twice (specification, section ECO 3): the port-register rule holds for `clk` only, and 14 groups need leaf buffers.
 - ECO 3's allowance of 24 nets routed again was set after a trial showed the router taking up 16 more.
 - Sign-off's clock skew figure is 81.1 ps in 1.3 (81.3 in 1.2, 52.5 in 1.0 and 1.1), between two `clk` registers that no worst path joins.
-- Hold at FF is +0.6 ps in 1.2 and 1.3, on a scan link from lane 4 into lane 3. Setup at SS is +4.9 ps in 1.3.
-- Sign-off's mutants 17 and 108 (window fill's gate held open) survive or are set aside, and only 1.2's and 1.3's own gate check catches them.
+- Hold at FF is +0.6 ps in 1.2 to 1.4, on a scan link from lane 4 into lane 3. Setup at SS is +4.9 ps in 1.3.
+- Sign-off's mutants 17 and 108 (window fill's gate held open) survive or are set aside, and only the own gate check of 1.2 to 1.4 catches them.
 - No bench run shows two mutants, the ring request dropped after one ring cycle (1.0) and lane 1's even read during reset.
 - ECO 2 splits lane 1's SRAM branch, because a buffer cost 19 to 21 ps of advance, and its `[frozen]` table lists no fillers.
 - The worst tree pin at SS in 1.2 and 1.3, 69.0 ps, is on a lane 4 branch that neither ECO touched.
@@ -74,7 +79,7 @@ Open:
 - The lane stages balance only because repair brings each of them to the clock.
 - The SRAM macros have a typical view only, so their timing and power figures are estimates.
 - The timing models leave out the `-through` and `-to` exceptions, and one RC rule set serves SS and FF.
-- CI judges the constraints and routed groups of 1.3 only. The rest runs in `make signoff`, where the audit takes about 45 minutes a configuration.
+- CI judges the constraints and routed groups of 1.4 only. The rest, and ECO 4's map tables, run in `make signoff`, where the audit takes about 45 minutes a configuration.
 
 The run records in `runs/` and the specification's ECO sections give the details.
 
@@ -88,19 +93,20 @@ equivalence tools, their versions and the step each one runs are listed in
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of CI: model self-checks and vectors, then `signoff` on the locked limits, design description, bench, coverage and mutants of 1.0 to 1.2, and the limits and description of 1.3 |
+| `make test` | the test command of CI: model self-checks and vectors, then `signoff` on the locked limits, design description, bench, coverage and mutants of 1.0 to 1.2 and 1.4, and the limits and description of 1.3 |
 | `make synth floorplan place cts route final` | release 1.0's flow, one saved database a stage |
-| `make eco1`, `make eco2`, `make eco3` | each ECO on the routed layout of the release before |
-| `make own-checks`, `make eco1-checks` to `make eco3-checks` | the own checks on each layout |
-| `make equivalence` to `make eco3-equivalence` | each release's final netlist against its RTL |
-| `make views` to `make eco3-views` | the hand-off views under `build/` |
+| `make eco1` to `make eco4` | each ECO on the routed layout of the release before |
+| `make own-checks`, `make eco1-checks` to `make eco4-checks` | the own checks on each layout |
+| `make equivalence` to `make eco4-equivalence` | each release's final netlist against its RTL |
+| `make views` to `make eco4-views` | the hand-off views under `build/` |
+| `make eco4-plan`, `make eco4-map-tables` | ECO 4's spare netlist checked against the rules, and its map's tables |
 | `make signoff` | every release from a clean checkout, its whole sign-off (`SIGNOFF_ARGS=--release` for the release bars) and own checks, 210 minutes in run 23 |
 
-`rtl/`, `tb/` and `constraints/` are release 1.0's. ECO 1 and ECO 2 are patches in
-`eco/eco1/` and `eco/eco2/` that make applies to copies under `build/`, and ECO 3 changes
+`rtl/`, `tb/` and `constraints/` are release 1.0's. ECO 1, ECO 2 and ECO 4 are patches in
+`eco/eco1/`, `eco/eco2/` and `eco/eco4/` that make applies to copies under `build/`, and ECO 3 changes
 no RTL. `build/` may be a link to a cache folder, and on a clean checkout everything is
-rebuilt from the committed files. CI (`.ci/run`) runs the tests, the flow, the three ECOs
-with their proofs and checks, and early sign-off of release 1.3.
+rebuilt from the committed files. CI (`.ci/run`) runs the tests, the flow, the four ECOs
+with their proofs and checks, and early sign-off and the routed groups of release 1.4.
 
 ## Documents
 
