@@ -185,3 +185,12 @@ fault-spare4-netlist:
 	@test "$(FAULT_COPY)" = yes || { echo "FAIL $@ edits eco/eco4/spares.v: run it in a fault copy with FAULT_COPY=yes"; exit 1; }
 	sed -i 's/.B2(h_nonzero_buffered)/.B2(x_low_gated)/' eco/eco4/spares.v
 	grep -q 'B2(x_low_gated)' eco/eco4/spares.v
+
+# PICTURE
+# The macros, the used spare cells and the wires of the changed nets of the
+# ECO 4 layout, drawn into runs/eco4_map.png.
+.PHONY: eco4-picture
+eco4-picture: $(ECO4_RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF_FILE=$(ECO4_RESULTS)/6_final.def \
+		CHANGED_NETS=$(ECO4_RESULTS)/eco4_changed_nets.txt IMAGE_FILE=runs/eco4_map.png IMAGE_RESOLUTION=0.2 \
+		$(STA_RUN) eco/eco4/picture.tcl > $(ECO4_BUILD)/picture.log 2>&1 || { tail -5 $(ECO4_BUILD)/picture.log; exit 1; }
