@@ -77,7 +77,10 @@ within 10 ps of release 1.1, window fill's gate, the 1.4 spare table and the spa
 (137 groups, 72 used cells, 268 unused flops: ``clk`` 0, ``ring_clk`` 2). ``make
 eco4-equivalence`` proved the final netlist equal to the 1.4 RTL with the six used spare
 flops renamed through ``eco/eco4/registers.txt``; with their spare names the same job
-ended with no answer.
+ended with no answer. The proof counts 29,997 stores in the RTL and 31,655 in the
+netlist, against 29,991 and 31,655 in release 1.3's proof: the six new registers are
+compared, and the 268 unused spare flops, listed as unused in
+``runs/spare_table_1_4.txt``, drive nothing and are not compared.
 
 The first SRAM table of this layout reused ECO 2's changed-net limit of 60 ps, which ECO 2
 set for the clock nets it changed, and listed 41 of ECO 4's data nets over it (up to
