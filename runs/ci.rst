@@ -3,46 +3,51 @@ CI steps
 
 ``.ci/run`` installs make and pytest, stopping with its own message if either fails, then
 runs independent steps side by side within the machine's 15 cores, with the flow pinned
-to 8 threads, each own check and proof to 4 and each ECO 3 timing session to 4. The
-routed groups run once, on the newest layout (release 1.3's), because each sign-off run
-takes a large share of the memory. Early sign-off judges the constraints (sdc,
-constrained, exceptions) on the placed layout, and the routed groups are macros, grid,
-routing, slack and frozen. Times are from a clean clone of 49b4c80 with an empty HOME,
-1,552 s in all, 19 of 19 steps passing; its ECO 3 layout equals the development tree's
-byte for byte (the same DEF), and so does its spare table. The table below is that run's;
-a later dry run of efa9cf7, the release 1.3 records on the release commit, passed 19 of
-19 steps in 1,701 s the same way.
+to 8 threads, each own check and proof to 4 and each timing session to 4. The routed
+groups run once, on the newest layout (release 1.4's), because each sign-off run takes a
+large share of the memory. Early sign-off judges the constraints (sdc, constrained,
+exceptions) on the placed layout, and the routed groups are macros, grid, routing, slack
+and frozen. Times are from a clean clone of d5c53c0 with an empty HOME, 1,877 s in all,
+22 of 22 steps passing; its ECO 4 layout equals the development tree's byte for byte (the
+same DEF), and the clone's tree was clean afterwards.
 
 ========================================================  =======================  ======
 step                                                      runs beside              time
 ========================================================  =======================  ======
-patched sources and release 1.1's synthesis                                        12 s
-``make test`` (three releases' bench, coverage, mutants;  the flow                 472 s
-1.3's locked limits and design description)
-``make synth``                                            ``make test``            13 s
-``make place``                                            ``make test``            107 s
-``make check-floorplan``                                  early sign-off, routing  20 s
-early sign-off of ``fassaite_armc_eco3``                  clock tree and routing   341 s
-``make final`` (clock tree, routing, report, GDS)         early sign-off           257 s
+patched sources, synthesis of releases 1.1 and 1.4                                 28 s
+``make test`` (the bench, coverage and mutants of 1.0,    the flow                 611 s
+1.1, 1.2 and 1.4; 1.3's locked limits and design)
+``make synth``                                            ``make test``            16 s
+``make place``                                            ``make test``            137 s
+``make check-floorplan``                                  early sign-off, routing  22 s
+early sign-off of ``fassaite_armc_eco4``                  clock tree and routing   452 s
+``make final`` (clock tree, routing, report, GDS)         early sign-off           366 s
 final netlist for the proof and the own checks                                     1 s
-``make equivalence``                                      the ECOs                 53 s
-``make own-checks CHECK_STAGE=final``                     the ECOs                 91 s
-``make eco1``                                             proof, own checks        43 s
-``make eco1-equivalence``                                 ``make eco2``            54 s
-``make eco2``                                             ECO 1 proof              46 s
-``make eco2-equivalence``                                 ``make eco3``            54 s
-``make eco2-checks``                                      ``make eco3``            138 s
-``make eco3`` (leaf table of 1.2, the ECO, report, GDS)   ECO 2 proof and checks   239 s
-``make eco3-equivalence``                                 routed groups            51 s
-``make eco3-checks``                                      routed groups            331 s
-routed groups of ``fassaite_armc_eco3``                   ECO 3 proof and checks   747 s
+``make equivalence``                                      the ECOs                 63 s
+``make own-checks CHECK_STAGE=final``                     the ECOs                 102 s
+``make eco1``                                             proof, own checks        55 s
+``make eco1-equivalence``                                 ``make eco2``            61 s
+``make eco2``                                             ECO 1 proof              50 s
+``make eco2-equivalence``                                 ``make eco3``            57 s
+``make eco2-checks``                                      ``make eco3``            142 s
+``make eco3`` (leaf table of 1.2, the ECO, report, GDS)   ECO 2 proof and checks   256 s
+``make eco3-equivalence``                                 ``make eco4``            57 s
+``make eco3-checks``                                      ``make eco4``, routed    378 s
+                                                          groups
+``make eco4`` (plan, map, routing, report, GDS)           ECO 3 proof and checks   72 s
+``make eco4-equivalence``                                 routed groups            86 s
+``make eco4-checks``                                      routed groups            160 s
+routed groups of ``fassaite_armc_eco4``                   ECO 4 proof and checks   808 s
 ========================================================  =======================  ======
 
-Release 1.0's, 1.1's and 1.2's routed groups, and the constraint audit (``sdc``,
-``constrained``, ``exceptions``) on any routed layout, run in ``make signoff`` only; the
-audit alone takes about 45 minutes a configuration there (``sdc`` ended 2,632 to 2,822 s
-into each sign-off of run 23). A step that fails shows the end of its log, and CI fails if
-any step failed.
+Release 1.0's to 1.3's routed groups, ECO 4's map tables (two extractions and four
+timing sessions, about 12 minutes and 12 GB beside the routed groups) and the constraint
+audit (``sdc``, ``constrained``, ``exceptions``) on any routed layout run in ``make
+signoff`` only; the audit alone takes about 45 minutes a configuration there (``sdc``
+ended 2,632 to 2,822 s into each sign-off of run 23, and at 2,733 s in run 24). CI takes
+about 31 minutes, a little over the 30 that it aims at, because ECO 4 adds its build and
+checks after ECO 3's. A step that fails shows the end of its log, and CI fails if any step
+failed.
 
 Sign-off time and memory
 ------------------------
