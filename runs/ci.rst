@@ -69,7 +69,8 @@ fassaite_armc_eco2     2,944 s     18,674 MB         39,847 MB
 
 (MB as ``free -m`` and ``/usr/bin/time`` count them.) Each sign-off alone reaches 39,000
 to 41,500 MB of the machine's 48,330 MB, so two side by side would not fit, and the
-sign-offs run one at a time.
+sign-offs run one at a time. Run 24, release 1.4's sign-off alone, took 2,797 s with 19,228 MB
+in its largest process and 38,853 MB in use at the machine's peak.
 
 The four sign-offs took 11,289 s together, 2,822 s or about 47 minutes each, and the
 layouts, views and own checks took the other 22 minutes. The release run grows by about 47
