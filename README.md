@@ -57,8 +57,9 @@ models, the RTL (frozen at 5d2f725), the testbench, the constraints of both mode
 flow to a routed and merged GDS with scan, the hand-off views, and ECOs 1 to 3 with their
 sign-off configurations, goals and review rows. All four releases pass the whole sign-off
 at the release bars in run 23. ECO 4's RTL, bench, spare netlist, map, checks, proof and
-configuration are done, and run 24 gave SIGNOFF PASS for `fassaite_armc_eco4` alone. Every own check passes on each final layout and was seen
-to fail on a bad input. CI takes about 30 minutes.
+configuration are done, and run 24 gave SIGNOFF PASS for `fassaite_armc_eco4` alone.
+Every own check passes on each final layout and was seen to fail on a bad input. CI takes
+about 31 minutes.
 
 Open:
 
