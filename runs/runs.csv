@@ -27,3 +27,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 22_release_1_3_failed,2026-12-26,97368e5 (RTL 5d2f725 with the ECO 1 patch),make signoff --release of four configurations: layouts and own checks pass; no sign-off ran (time record folder missing),,,,,,,,
 23_release_1_3,2026-12-26,2914233 (RTL 5d2f725 with the ECO 1 patch),whole sign-off --release of four configurations (pass),4.9,0,0.6,0,0,20851,118617,70.5
 24_eco4,2026-12-26,6387173 (RTL 5d2f725 with the ECO 1 and ECO 4 patches),ECO 4 layout; whole sign-off --record (pass),6.7,0,0.6,0,0,20851,118617,70.5
+25_eco4_release_bars,2026-12-26,25a6257 (RTL 5d2f725 with the ECO 1 and ECO 4 patches),ECO 4 layout; whole sign-off --release of fassaite_armc_eco4 alone (pass),6.7,0,0.6,0,0,20851,118617,70.5

@@ -44,7 +44,7 @@ for all four. The goals of each ECO are in the integration notes, under its rele
 
 ## Releases
 
-- 1.4, in work: ECO 4 builds `STATUS` bit 2, `desc_error`, from 72 of ECO 3's spare cells in metal only. Run 24 signed it off alone from commit 6387173 (setup +6.7 ps, hold +0.557 ps, 125 nets routed again, no cell added or moved); the release run of all five configurations is still to come.
+- 1.4, in work: ECO 4 builds `STATUS` bit 2, `desc_error`, from 72 of ECO 3's spare cells in metal only. Run 24 signed it off alone from commit 6387173 (setup +6.7 ps, hold +0.557 ps, 125 nets routed again, no cell added or moved), and run 25 passed its release bars alone; the release run of all five configurations is still to come.
 - 1.3, commit 2914233, run 23: ECO 3 adds 137 groups of spare cells (274 spare flops) for metal-only changes.
 - 1.2, commit 8d2e894, run 17: ECO 2 brings every clock tree pin under 70 ps of slew.
 - 1.1, commit fe3bf5a, run 14: ECO 1 makes `STATUS` bits 0 and 1 write-one-to-clear.
