@@ -74,10 +74,12 @@ SIGNOFF_ARGS ?=
 # machine's peak memory in use, sampled every 5 s, go to
 # build/signoff/NAME.time. The duplicate table of the release 1.0 layout, the
 # spare tables of releases 1.3 and 1.4 and the ECO 4 map's tables are copied
-# into runs/, where they are committed after a recorded run.
+# into runs/, where they are committed after a recorded run. Release 1.4's
+# synthesis is built first too, since its configuration names the netlist and
+# the ECO 4 layout, made from spare cells, does not need it.
 TIMED = scripts/timed.sh
 
-signoff: final views eco1 eco1-views eco2 eco2-views eco3 eco3-views eco4 eco4-views
+signoff: final views eco1 eco1-views eco2 eco2-views eco3 eco3-views eco4 eco4-views eco4-synth
 	@status=0; \
 	$(TIMED) build/signoff/eco4_full.time signoff run $(ECO4_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/eco4_full || status=1; \
 	$(MAKE) --no-print-directory eco4-checks || status=1; \
