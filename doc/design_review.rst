@@ -370,7 +370,7 @@ In this section F1 to F4 name the ECO 4 review's findings.
      - The allowance is an absolute 16 on top of the map's count (72 new, 39 tapped and
        11 tie nets, 122), so the goal is 138. The goals were set before the first
        sign-off run and not moved after it.
-     - sign-off ``frozen`` and ``goals`` on the ECO 4 layout (run 24); the map's net
+     - sign-off ``frozen`` and ``goals`` on the ECO 4 layout (runs 24 and 27); the map's net
        count in ``runs/eco4_map.txt``
    * - F2
      - Mending one scan link does not raise the block's hold: with the lane 4 to lane 3
@@ -379,7 +379,7 @@ In this section F1 to F4 name the ECO 4 review's findings.
      - minor
      - The single-link repair is dropped from ECO 4 and the thin hold stays listed. The
        new scan links keep at least 5 ps of hold at FF.
-     - sign-off ``slack`` (hold at FF) on the 1.4 layout against 1.3's (run 24); the scan
+     - sign-off ``slack`` (hold at FF) on the 1.4 layout against 1.3's (runs 24 and 27); the scan
        links in ``runs/eco4_map.txt``
    * - F3
      - A spare buffer cannot stand beside a net's driver, as spare cells do not move, so
@@ -388,7 +388,7 @@ In this section F1 to F4 name the ECO 4 review's findings.
      - A tap is judged with the wire to its spare included, on timing that agrees with
        sign-off's, and must leave 20 ps of setup at SS; each field bit is tapped once.
      - the taps in ``runs/eco4_map.txt`` (at least 39.9 ps); sign-off ``slack`` (setup
-       at SS, run 24)
+       at SS, runs 24 and 27)
    * - F4
      - Release 1.3's spare check misleads on 1.4: group 090 has no unused flop, so "a
        group lacks a kind" fires on unused cells alone, and with group 123's flops used
@@ -397,4 +397,4 @@ In this section F1 to F4 name the ECO 4 review's findings.
      - The 1.4 check counts kinds over used and unused cells, holds unused cells to the
        1.3 rules and used ones to ordinary logic; the ring fault removes group 123, which
        keeps the unused ``ring_clk`` flops.
-     - the 1.4 spare check and its four planted faults in ``fassaite_armc_eco4`` (run 24)
+     - the 1.4 spare check and its four planted faults in ``fassaite_armc_eco4`` (runs 24 and 27)

@@ -411,8 +411,9 @@ Release 1.4
 -----------
 
 Release 1.4 is ECO 4 on the routed layout of release 1.3, with its own sign-off
-configuration, ``fassaite_armc_eco4``. Run 24 signed it off alone from commit 6387173;
-the release run of all five configurations is still to come. Its ports, pins, pin order,
+configuration, ``fassaite_armc_eco4``. It is commit 7b64b74, signed off at the release
+bars in run 27 together with releases 1.0 to 1.3, from a clean checkout (run 24 had signed
+it off alone from commit 6387173, with the same figures). Its ports, pins, pin order,
 outline, boundary budgets, clocks, resets and constraints are those of release 1.3. The
 only change a partition sees is ``STATUS`` bit 2, ``desc_error``, set by an accepted
 descriptor that breaks the size rules and cleared like bits 0 and 1 (the interface
@@ -436,7 +437,7 @@ GDS, netlist, SPEF, pin order  rebuilt; the netlist holds the used spare cells u
                                spare names (``spare_NNN_kind``)
 =============================  ===============================================================
 
-In run 24 setup at SS is +6.7 ps (+4.9 ps in 1.3), hold at FF +0.557 ps, the port
+In runs 24 and 27 setup at SS is +6.7 ps (+4.9 ps in 1.3), hold at FF +0.557 ps, the port
 registers 31.9 of 35.5 ps and the power at TT 149.1 mW. The goals are those of the
 specification's ECO 4 section:
 

@@ -52,31 +52,32 @@ failed.
 Sign-off time and memory
 ------------------------
 
-``make signoff`` builds every layout and view first, then runs the four sign-offs one
-after another (release 1.3 first, so a failure of the newest shows early), each followed
+``make signoff`` builds every layout and view first, then runs the five sign-offs one
+after another (release 1.4 first, so a failure of the newest shows early), each followed
 by its own checks, and writes each sign-off's wall time, the peak size of its largest
-process and the machine's peak memory in use to ``build/signoff/NAME.time``. Run 23, the
-release run of 1.3, took 12,609 s (210 minutes) in all:
+process and the machine's peak memory in use to ``build/signoff/NAME.time``. Run 27, the
+release run of 1.4, took 17,606 s (293 minutes) in all:
 
-=====================  ==========  ================  ===================
-configuration          wall time   largest process   machine peak in use
-=====================  ==========  ================  ===================
-fassaite_armc_eco3     2,807 s     19,003 MB         38,973 MB
-fassaite_armc          2,754 s     16,703 MB         41,453 MB
-fassaite_armc_eco1     2,784 s     17,085 MB         40,964 MB
-fassaite_armc_eco2     2,944 s     18,674 MB         39,847 MB
-=====================  ==========  ================  ===================
+==================  =========  ===============  ===================
+configuration       wall time  largest process  machine peak in use
+==================  =========  ===============  ===================
+fassaite_armc_eco4  3,259 s    19,502 MB        39,195 MB
+fassaite_armc_eco3  3,166 s    17,811 MB        39,217 MB
+fassaite_armc       3,122 s    16,639 MB        39,142 MB
+fassaite_armc_eco1  3,043 s    19,320 MB        36,539 MB
+fassaite_armc_eco2  2,969 s    19,519 MB        38,942 MB
+==================  =========  ===============  ===================
 
-(MB as ``free -m`` and ``/usr/bin/time`` count them.) Each sign-off alone reaches 39,000
-to 41,500 MB of the machine's 48,330 MB, so two side by side would not fit, and the
-sign-offs run one at a time. Run 24, release 1.4's sign-off alone, took 2,797 s with 19,228 MB
-in its largest process and 38,853 MB in use at the machine's peak.
+(MB as ``free -m`` and ``/usr/bin/time`` count them.) Each sign-off alone reaches 36,500
+to 41,500 MB of the machine's 48,330 MB (runs 23 and 27), so two side by side would not
+fit, and the sign-offs run one at a time.
 
-The four sign-offs took 11,289 s together, 2,822 s or about 47 minutes each, and the
-layouts, views and own checks took the other 22 minutes. The release run grows by about 47
-minutes with each configuration, so five configurations come to about 4.3 hours and six
-to about 5 hours. A session is eight hours, and the release run is started at the
-beginning of one. A sixth configuration therefore needs about 5 hours of the session,
-and its sign-off runs alone like the others, because each peaks near 40 GB of the
-machine's 48 GB.
-
+The five sign-offs took 15,559 s together, 3,112 s or about 52 minutes each, against
+2,822 s each for the four of run 23; the constraint audit, which ends each sign-off,
+ended 2,851 to 3,190 s into each sign-off here and 2,632 to 2,822 s in run 23. The
+layouts, views, own checks and ECO 4's map tables took the other 34 minutes. So the five
+configurations took 4.9 hours, not the 4.3 that run 23's pace gave. At about 52 minutes a
+configuration, a sixth would bring the release run to about 5.8 hours, which leaves a few
+minutes of the six hours within which a session's work must land. A sixth configuration
+therefore needs a faster sign-off or a release run that does not fit one session; it
+cannot run beside another sign-off, because each peaks near 40 GB of the machine's 48 GB.

@@ -29,3 +29,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 24_eco4,2026-12-26,6387173 (RTL 5d2f725 with the ECO 1 and ECO 4 patches),ECO 4 layout; whole sign-off --record (pass),6.7,0,0.6,0,0,20851,118617,70.5
 25_eco4_release_bars,2026-12-26,25a6257 (RTL 5d2f725 with the ECO 1 and ECO 4 patches),ECO 4 layout; whole sign-off --release of fassaite_armc_eco4 alone (pass),6.7,0,0.6,0,0,20851,118617,70.5
 26_release_1_4_stopped,2026-12-26,d9276d0 (RTL 5d2f725 with the ECO 1 and ECO 4 patches),make signoff --release of five configurations: layouts and views pass; the ECO 4 sign-off found no 1.4 sources or netlist (stopped),,,,,,,,
+27_release_1_4,2026-12-26,7b64b74 (RTL 5d2f725 with the ECO 1 and ECO 4 patches),whole sign-off --release of five configurations (pass),6.7,0,0.6,0,0,20851,118617,70.5
