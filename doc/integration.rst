@@ -472,7 +472,8 @@ Rules for the partition
 - Hold ``desc_valid``, ``win_valid`` and their data stable until the transfer, because
   the acceptance rule reads the waiting descriptor's class a cycle ahead.
 - Send a CU's window, last beat flagged, before its descriptor, using slots in ring order
-  from 0 after a core reset.
+  from 0 after a core reset. ``desc_valid`` may rise before the window is complete, and
+  the descriptor is accepted once its window is resident.
 - Send ``rec_`` beats at most once in four cycles, each inside one memory word. A CU's
   template sees every beat accepted up to its acceptance cycle.
 - With ``res_ready`` high, a result comes 69 cycles after acceptance for a CU with both

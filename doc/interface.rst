@@ -300,3 +300,8 @@ rises, ``ring_in_valid`` stays low for 6 ``ring_clk`` cycles. ``desc_ready``,
 during a ring reset. A core reset drops the CUs in flight and their windows; the
 partition starts again from slot 0. After a core reset ``desc_ready`` stays low until the
 configuration has crossed from the ring.
+
+Either clock may stop between transfers. The configuration and status handshakes advance
+only while both clocks run, so after a core reset ``desc_ready`` waits for ``ring_clk``,
+and a ``CONFIG`` write made while ``clk`` is stopped is seen by CUs accepted 300 ns or
+more after ``clk`` restarts.

@@ -281,7 +281,8 @@ cycle ``t - 1``:
 * the oldest slot that holds a window (the next slot to consume, in ring order) is
   resident;
 * a result credit is free (three credits, taken at acceptance and returned at the
-  ``res_`` handshake);
+  ``res_`` handshake; a credit returned at edge ``h`` allows an acceptance from edge
+  ``h + 3``);
 * the issue sequencer can start the CU at its fixed offset.
 
 The sequencer allows the next acceptance ``a'`` after an acceptance ``a`` of class ``X``
