@@ -60,13 +60,13 @@
     "plusargs": [
       "+test=workload",
       "+test=bi16",
-      "+test=classes",
+      "+test=classes +then=desc_workload",
       "+test=slots",
-      "+test=rows",
-      "+test=ring",
+      "+test=rows +then=desc_rules",
+      "+test=ring +then=desc_clears",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_both +then=desc_resets +verilator+rand+reset+2 +verilator+seed+5",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=straddle"

@@ -23,7 +23,10 @@ module armc_expand
   output logic                rel,
   output logic [LANES-1:0]    iss_valid,
   output issue_t [LANES-1:0]  iss,
-  output logic                cu_active
+  output logic                cu_active,
+
+  output logic                desc_error,
+  input  logic                desc_error_clear
 );
 
   // SEQUENCER SPACING
@@ -198,6 +201,35 @@ module armc_expand
       left_on_q <= desc_data[169] & cfg_left_en;
       slot_q <= next_slot_q;
     end
+  end
+
+  // DESCRIPTOR CHECK
+  logic [9:0] x8;
+  logic [3:0] y8;
+  logic [2:0] wcode;
+  logic [2:0] hcode;
+  logic       desc_illegal;
+
+  assign x8 = desc_q[157:148];
+  assign y8 = desc_q[161:158];
+  assign wcode = desc_q[164:162];
+  assign hcode = desc_q[167:165];
+
+  // An hcode over 4 shifts the one out of the five-bit row sum, so the
+  // second term must catch it.
+  assign desc_illegal = wcode > 3'd4 || hcode > 3'd4
+                        || {1'b0, y8} + (5'd1 << hcode) > 5'd16
+                        || {1'b0, x8} + (11'd1 << wcode) > 11'd1024;
+
+  // ERROR FLAG
+  // On the free clock, because a clear can arrive while the gate is closed.
+  always_ff @(posedge clk) begin
+    if (rst)
+      desc_error <= 1'b0;
+    else if (acc_q && desc_illegal)
+      desc_error <= 1'b1;
+    else if (desc_error_clear)
+      desc_error <= 1'b0;
   end
 
   // STAGGERED STARTS

@@ -9,6 +9,7 @@ module armc_fill_queue
   input  logic                          rec_valid,
   input  logic [138:0]                  rec_data,
   output logic                          rec_overflow,
+  input  logic                          rec_overflow_clear,
   output logic                          busy,
 
   // template reads
@@ -153,7 +154,6 @@ module armc_fill_queue
     if (rst) begin
       count_q <= 3'd0;
       entry_visible <= '0;
-      rec_overflow <= 1'b0;
     end else begin
       count_q <= count_q + 3'(push) - 3'(pop);
       for (int i = 0; i < 4; i++) begin
@@ -164,9 +164,20 @@ module armc_fill_queue
         if (push && 3'(i) == count_q - 3'(pop))
           entry_visible[i] <= split_visible_q | acc_q;
       end
-      if (split_valid_q && full)
-        rec_overflow <= 1'b1;
     end
+  end
+
+  // OVERFLOW FLAG
+  // On the free clock, because a clear must land while the group gate is
+  // closed. Widening the group gate for it would reload every register
+  // behind that gate.
+  always_ff @(posedge clk) begin
+    if (rst)
+      rec_overflow <= 1'b0;
+    else if (split_valid_q && full)
+      rec_overflow <= 1'b1;
+    else if (rec_overflow_clear)
+      rec_overflow <= 1'b0;
   end
 
   logic [3:0] entry_whole;

@@ -24,7 +24,8 @@ module armc_fill_slots
   input  logic [LANES-1:0][SLOTS-1:0]   slot_busy,
   output logic [LANES-1:0]              lane_wr_active,
 
-  output logic                          slot_error
+  output logic                          slot_error,
+  input  logic                          slot_error_clear
 );
 
   typedef enum logic [2:0] {
@@ -166,6 +167,8 @@ module armc_fill_slots
       cons_resident <= state_at(state_next, cons_next) == RESIDENT;
       if (drop)
         slot_error <= 1'b1;
+      else if (slot_error_clear)
+        slot_error <= 1'b0;
     end
   end
 

@@ -16,8 +16,10 @@ module armc_ring (
   output logic       cfg_above_en,
   output logic       cfg_left_en,
   output logic       cfg_valid,
+  output logic [2:0] flag_clear,                // STATUS bits to clear, core domain
   input  logic       slot_error,
   input  logic       rec_overflow,
+  input  logic       desc_error,
   input  logic [7:0] res_count
 );
 
@@ -29,7 +31,7 @@ module armc_ring (
   localparam logic [1:0] OP_READ = 2'd2;
   localparam logic [1:0] OP_REPLY = 2'd3;
   localparam logic [1:0] CONFIG_RESET = 2'b11;
-  localparam int STATUS_BITS = 10;
+  localparam int STATUS_BITS = 11;
 
   // FRAME POSITION
   // A byte after a cycle without valid starts a frame.
@@ -51,7 +53,7 @@ module armc_ring (
   logic local_frame;                            // write or read frame for this node
   logic local_write;
   logic [7:0] address_q;
-  logic [1:0] write_low_q;                      // CONFIG bits of data byte 2
+  logic [2:0] write_low_q;                      // CONFIG and STATUS bits of data byte 2
   logic [7:0] read_high_q;                      // high read byte, taken with the low one
   logic [15:0] read_value;
 
@@ -73,7 +75,7 @@ module armc_ring (
     if (ring_in_valid && byte_index == 2'd1)
       address_q <= ring_in_data;
     if (ring_in_valid && byte_index == 2'd2) begin
-      write_low_q <= ring_in_data[1:0];
+      write_low_q <= ring_in_data[2:0];
       read_high_q <= read_value[15:8];
     end
   end
@@ -86,7 +88,7 @@ module armc_ring (
     case (address_q)
       ADDR_ID: read_value = BLOCK_ID;
       ADDR_CONFIG: read_value = {14'd0, config_q};
-      ADDR_STATUS: read_value = {status_q[9:2], 6'd0, status_q[1:0]};
+      ADDR_STATUS: read_value = {status_q[9:2], 5'd0, status_q[10], status_q[1:0]};
       default: read_value = '0;
     endcase
   end
@@ -95,7 +97,27 @@ module armc_ring (
     if (ring_rst)
       config_q <= CONFIG_RESET;
     else if (ring_in_valid && byte_index == 2'd3 && local_frame && local_write && address_q == ADDR_CONFIG)
-      config_q <= write_low_q;
+      config_q <= write_low_q[1:0];
+  end
+
+  // STATUS CLEARS
+  // A one written to STATUS bits 0 to 2 is kept pending until a hold load
+  // takes it. The load clears only what it took, so a write that lands in the
+  // load's own cycle waits for the next round instead of being lost.
+  logic [2:0] clear_set;
+  logic [2:0] clear_pending;
+  logic hold_load;
+
+  assign clear_set = (ring_in_valid && byte_index == 2'd3 && local_frame && local_write && address_q == ADDR_STATUS)
+                     ? write_low_q : 3'b000;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst)
+      clear_pending <= 3'b000;
+    else if (hold_load)
+      clear_pending <= clear_set;
+    else
+      clear_pending <= clear_pending | clear_set;
   end
 
   // RING OUTPUT
@@ -147,7 +169,7 @@ module armc_ring (
   // running through a reset of either side and the first copy after a reset
   // is never older than one round.
   logic cfg_req;
-  logic [1:0] cfg_hold;
+  logic [4:0] cfg_hold;                         // clears in [4:2], CONFIG in [1:0]
   logic cfg_ack;
   logic cfg_req_core;
   logic cfg_ack_ring;
@@ -163,9 +185,11 @@ module armc_ring (
     end
   end
 
+  assign hold_load = !ring_rst && !cfg_req && !cfg_ack_ring;
+
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst && !cfg_req && !cfg_ack_ring)
-      cfg_hold <= config_q;
+    if (hold_load)
+      cfg_hold <= {clear_pending, config_q};
   end
 
   armc_sync u_cfg_req_sync (
@@ -192,6 +216,9 @@ module armc_ring (
     end
   end
 
+  // Every copy is applied, the first one after a core reset too.
+  assign flag_clear = cfg_copy ? cfg_hold[4:2] : 3'b000;
+
   armc_sync u_cfg_ack_sync (
     .clk (ring_clk),
     .d   (cfg_ack),
@@ -217,9 +244,11 @@ module armc_ring (
     end
   end
 
+  // The descriptor flag is packed on top, so every older bit keeps its flop
+  // in the layout. The read puts it in STATUS bit 2.
   always_ff @(posedge clk) begin
     if (!rst && !status_req && !status_ack_core)
-      status_hold <= {res_count, rec_overflow, slot_error};
+      status_hold <= {desc_error, res_count, rec_overflow, slot_error};
   end
 
   armc_sync u_status_req_sync (

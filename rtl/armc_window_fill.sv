@@ -34,7 +34,8 @@ module armc_window_fill
 
   output logic [TMPL_BITS-1:0]          tmpl,
   output logic                          slot_error,
-  output logic                          rec_overflow
+  output logic                          rec_overflow,
+  input  logic [1:0]                    flag_clear
 );
 
   // WINDOW SLOTS
@@ -57,7 +58,8 @@ module armc_window_fill
     .pop_odd        (pop_odd),
     .slot_busy      (slot_busy),
     .lane_wr_active (lane_wr_active),
-    .slot_error     (slot_error)
+    .slot_error     (slot_error),
+    .slot_error_clear (flag_clear[0])
   );
 
   // CLOCK GATE
@@ -101,6 +103,7 @@ module armc_window_fill
     .rec_valid        (rec_valid),
     .rec_data         (rec_data[138:0]),
     .rec_overflow     (rec_overflow),
+    .rec_overflow_clear (flag_clear[1]),
     .busy             (queue_busy),
     .acc_q            (acc_q),
     .tmpl_second      (tmpl_second),

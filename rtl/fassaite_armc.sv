@@ -72,6 +72,8 @@ module fassaite_armc
   logic [LANES-1:0]              iss_valid;
   issue_t [LANES-1:0]            iss;
   logic                          cu_active;
+  logic                          desc_error;
+  logic [2:0]                    flag_clear;
 
   armc_expand u_expand (
     .clk           (clk),
@@ -92,7 +94,9 @@ module fassaite_armc
     .rel           (rel),
     .iss_valid     (iss_valid),
     .iss           (iss),
-    .cu_active     (cu_active)
+    .cu_active     (cu_active),
+    .desc_error    (desc_error),
+    .desc_error_clear (flag_clear[2])
   );
 
   // WINDOW FILL
@@ -134,7 +138,8 @@ module fassaite_armc
     .lane_wr_active (lane_wr_active),
     .tmpl           (tmpl),
     .slot_error     (slot_error),
-    .rec_overflow   (rec_overflow)
+    .rec_overflow   (rec_overflow),
+    .flag_clear     (flag_clear[1:0])
   );
 
   // COST LANES
@@ -216,8 +221,10 @@ module fassaite_armc
     .cfg_above_en   (cfg_above_en),
     .cfg_left_en    (cfg_left_en),
     .cfg_valid      (cfg_valid),
+    .flag_clear     (flag_clear),
     .slot_error     (slot_error),
     .rec_overflow   (rec_overflow),
+    .desc_error     (desc_error),
     .res_count      (res_count)
   );
 

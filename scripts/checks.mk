@@ -124,3 +124,13 @@ fault-slow-register: $(FAULT_DATABASE)
 fault-overloaded-copy: $(FAULT_DATABASE)
 	$(FAULT_GUARD)
 	$(call logged,fault_overloaded_copy,DATABASE=$< $(CHECK_RUN) tests/faults/overloaded_copy.tcl)
+
+# WINDOW FILL'S GROUP GATE
+# The bench runs with a check bound in that window fill's gated clock never
+# rises while its queue and template are idle. Sign-off's bench may not reach
+# inside the design, so this runs as an own check.
+GATE_RUNS := workload bi16 classes slots rows ring reset_core reset_ring straddle
+
+.PHONY: gate-check
+gate-check:
+	SIMULATE="$(SIMULATE)" PYTHON=$(PYTHON) tests/gating/gate_check.sh $(DESIGN_JSON) $(CHECK_BUILD)/gate $(GATE_RUNS)

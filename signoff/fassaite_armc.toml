@@ -46,7 +46,7 @@ reason = "request and acknowledge levels of the two four-phase handshakes betwee
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.cfg_hold", "u_ring.status_hold"]
-reason = "held stable while the request is up, and copied only under the synchronized request"
+reason = "held stable while the request is up, and copied only under the synchronized request; cfg_hold carries CONFIG in bits 1:0 and the three flag clears in bits 4:2, which reach the flags only through the copy"
 
 # STRUCTURE
 [[allow]]
@@ -114,3 +114,11 @@ needs = ["build/flow/results/asap7/fassaite_armc/base/6_final.odb"]
 patch = "tests/faults/result_valid_reset.patch"
 command = "make reset-sim RESET_STAGES=rtl"
 says = "res_valid is unknown"
+
+# Window fill's group gate held open, as sign-off's mutant of its enable:
+# the bound gate check fails.
+[[fault]]
+name = "window_fill_gate_open"
+build = "sed -i 's/.enable  (queue_busy | template_busy | rst)/.enable  (1 | rst)/' rtl/armc_window_fill.sv"
+command = "make gate-check"
+says = "FAIL gate check in run"

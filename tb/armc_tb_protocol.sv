@@ -19,6 +19,7 @@ module armc_tb_protocol (
   input  logic         ring_out_valid,
   input  logic [7:0]   ring_out_data,
   input  logic         rec_burst,               // deliberate overrun, rate rule off
+  input  logic         res_unchecked,           // result not compared, any value
   output int           errors
 );
 
@@ -106,7 +107,7 @@ module armc_tb_protocol (
     if (settled) begin
       if ($isunknown(desc_ready) || $isunknown(win_ready) || $isunknown(res_valid))
         complain("unknown handshake output after reset");
-      if (res_valid === 1'b1 && $isunknown(res_data))
+      if (res_valid === 1'b1 && !res_unchecked && $isunknown(res_data))
         complain("unknown res_data with res_valid high");
     end
 

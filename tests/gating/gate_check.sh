@@ -1,6 +1,6 @@
 #!/bin/bash
-# Runs bench runs of the release 1.2 testbench with window fill's gate check
-# bound in: gate_check.sh DESIGN_JSON CHECK_DIR TEST...
+# Runs bench runs with window fill's gate check bound in:
+# gate_check.sh DESIGN_JSON CHECK_DIR TEST...
 set -u -o pipefail
 design=$1
 check_dir=$2
