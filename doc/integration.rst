@@ -138,15 +138,16 @@ together, and need both clocks running (the interface specification, section Res
 - A core reset alone holds ``desc_ready``, ``win_ready`` and ``res_valid`` low and drops
   the CUs in flight, their windows and the results not yet delivered. The partition starts
   again from slot 0, and ``desc_ready`` stays low until the configuration has crossed from
-  the ring. The line buffer and edge store keep their contents (the specification, section
-  Resets).
+  the ring twice (the first copy after the reset is dropped), 6 to 12 ``ring_clk`` cycles
+  after the release. The line buffer and edge store keep their contents (the
+  specification, section Resets).
 - A ring reset alone holds ``ring_out_valid`` low, clears the ring node and the frames in
   flight, and returns ``CONFIG`` to 0x0003, which then reaches the core through the
   handshake. CUs already accepted are not affected. ``STATUS`` reads zero until the first
   snapshot lands, five to ten ring cycles after the release (the interface
   specification, section Registers).
-- Both together do all of the above, and ``desc_ready`` rises only once ``CONFIG``, now at
-  its reset value, has crossed from the ring.
+- Both together, overlapping in either order, do all of the above, and ``desc_ready``
+  rises only once ``CONFIG``, now at its reset value, has crossed from the ring.
 
 Scan
 ----

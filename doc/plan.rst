@@ -377,7 +377,17 @@ the request; the core side, after a two-flop synchronizer, copies the hold regis
 acknowledges; the request and acknowledge then fall and the next round begins. A write
 therefore never waits and is never lost, and a reset of either side leaves the handshake
 in a state from which it carries on. Status reaches the ring the same way in the other
-direction. The core samples its configuration copy at acceptance, so a change takes
+direction.
+
+A ring reset stops the ring side only two ``ring_clk`` edges after its pin falls, so the
+first copy that the core takes after a core reset can still hold ``CONFIG`` from before a
+ring reset that overlaps the core reset. The core drops that copy and takes its
+configuration from the second one. A round lasts six ``ring_clk`` cycles, so the second
+copy always comes from a load after the ring side has entered its reset. In the other
+direction a core reset can end before the ring has seen a raised status request. That
+request therefore stays up through the core reset until it is acknowledged, and a ring
+reset holds the status acknowledge high, so the status hold register never reloads while
+the ring may still copy it. The core samples its configuration copy at acceptance, so a change takes
 effect between CUs.
 
 Throughput and latency
@@ -455,10 +465,12 @@ reset.
 A core reset alone clears every CU in flight, the window slots, the ``rec_`` queue and
 the credits, and drops the results not yet delivered. ``desc_ready``, ``win_ready`` and
 ``res_valid`` are low from the second edge after ``rst_n`` falls until after release;
-``desc_ready`` then waits for the configuration to arrive from the ring. The line buffer
+``desc_ready`` then waits for the second configuration copy from the ring (section
+Configuration ring). The line buffer
 and edge store keep their contents. A ring reset alone clears the ring node, the frames
 in flight and ``CONFIG`` to its reset value, which then reaches the core through the
-handshake; CUs already accepted are not affected.
+handshake; CUs already accepted are not affected. When the two resets overlap, in either
+order, the first CU accepted after them uses ``CONFIG``'s reset value.
 
 Clocks and test
 ---------------

@@ -166,8 +166,7 @@ module armc_ring (
   // while request and acknowledge are both low, so it is stable whenever the
   // other side copies it. The receiving side acknowledges by following the
   // synchronized request, also under its own reset, so the handshake keeps
-  // running through a reset of either side and the first copy after a reset
-  // is never older than one round.
+  // running through a reset of either side.
   logic cfg_req;
   logic [4:0] cfg_hold;                         // clears in [4:2], CONFIG in [1:0]
   logic cfg_ack;
@@ -204,19 +203,32 @@ module armc_ring (
     cfg_ack <= cfg_req_core;
   end
 
+  // The first copy after a core reset sets no configuration. A ring reset
+  // that overlaps the core reset stops this handshake only two ring_clk edges
+  // after its pin, so that copy can carry CONFIG from before the ring reset.
+  // A round takes six ring_clk edges, so the second copy is always newer.
+  logic cfg_discard;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      cfg_discard <= 1'b1;
+    else if (cfg_copy)
+      cfg_discard <= 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_valid <= 1'b0;
       cfg_above_en <= 1'b0;
       cfg_left_en <= 1'b0;
-    end else if (cfg_copy) begin
+    end else if (cfg_copy && !cfg_discard) begin
       cfg_valid <= 1'b1;
       cfg_above_en <= cfg_hold[0];
       cfg_left_en <= cfg_hold[1];
     end
   end
 
-  // Every copy is applied, the first one after a core reset too.
+  // Every copy applies its clears, the first one after a core reset too.
   assign flag_clear = cfg_copy ? cfg_hold[4:2] : 3'b000;
 
   armc_sync u_cfg_ack_sync (
@@ -234,14 +246,15 @@ module armc_ring (
   logic status_req_ring;
   logic status_ack_core;
 
+  // The request rises while the acknowledge is low and falls once it is high.
+  // A core reset can be shorter than the ring's synchronizer delay, so it
+  // lets a raised request finish its round instead of dropping it, and the
+  // hold register cannot reload while the ring still copies it.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      status_req <= 1'b0;
-    end else if (!status_req && !status_ack_core) begin
-      status_req <= 1'b1;
-    end else if (status_req && status_ack_core) begin
-      status_req <= 1'b0;
-    end
+    if (rst)
+      status_req <= status_req & !status_ack_core;
+    else
+      status_req <= !status_ack_core;
   end
 
   // The descriptor flag is packed on top, so every older bit keeps its flop
@@ -257,8 +270,10 @@ module armc_ring (
     .q   (status_req_ring)
   );
 
+  // Held high through a ring reset, so a request that meets the reset ends its
+  // round and the core loads no new snapshot until the reset is over.
   always_ff @(posedge ring_clk) begin
-    status_ack <= status_req_ring;
+    status_ack <= status_req_ring | ring_rst;
   end
 
   always_ff @(posedge ring_clk) begin
