@@ -149,11 +149,16 @@ base    direction pairs in order
 1       (1, 0), (3, 2), (5, 4), (7, 6)
 ======  ======================================
 
-At five lanes, lane 2 serves both bases and takes the horizontal axial candidates of each
-(the end of base 0 and the start of base 1), whose above pair never changes. A lane
-serves base ``b`` when its run contains a position of that base. Window beats of base
-``b`` go only to the lanes that serve it (lanes 0 to 2 for base 0 and 2 to 4 for base 1
-at five lanes).
+A lane serves base ``b`` when its run contains a position of that base, and window beats
+of base ``b`` go only to the lanes that serve it. With an odd lane count the runs go to
+the lanes in order and the middle lane serves both bases. At five lanes that is lane 2,
+which takes the horizontal axial candidates of each base (the end of base 0 and the start
+of base 1), whose above pair never changes, so base 0 goes to lanes 0 to 2 and base 1 to
+lanes 2 to 4. With an even lane count no lane serves both bases, because each base takes
+half of the long runs and half of the short ones. At six lanes the runs, in sequence
+order, go to lanes 0, 1, 4, 2, 3 and 5, so lanes 0, 1 and 4 serve base 0 and lanes 2, 3
+and 5 serve base 1. The stagger ``l >> 1`` and the sorter port follow the lane number,
+not the place of its run.
 
 Classes and frames
 ~~~~~~~~~~~~~~~~~~
@@ -300,7 +305,8 @@ Window slots
 Window fill holds five slots, filled and consumed in ring order. A slot is free, filling,
 written (last beat accepted), resident, or in use. ``win_ready`` is high only when the
 next slot to fill is free or filling and every lane has queue room for the beats already
-in flight. Each macro queue has a credit of four words, returned when a word is written.
+in flight. Each macro queue has a credit of four words (six at six lanes), returned when a word is
+written.
 Since the next beat's base is not known before it arrives, every accepted beat takes a
 credit from every lane, which costs at most one cycle of ``win_ready`` against counting
 only the target lanes. A beat is registered at the port, presented to its lanes in the
@@ -438,10 +444,19 @@ splitting candidates by chunk would be needed.
 SRAM port budget
 ~~~~~~~~~~~~~~~~
 
-A uni-predicted 16x16 CU gives each lane 52 port cycles a macro. Window writes take 12
-of them for each base the lane serves (24 at the shared lane). The schedule model of the
-project simulates every macro port cycle by cycle for every base fraction and reports the
-worst occupancy and whether a sustained stream holds 52 cycles a CU (104 in class B).
+A uni-predicted 16x16 CU gives each lane ``4 * n0`` port cycles a macro, 52 at five
+lanes. Window writes take 12 of them for each base the lane serves, 24 at the lane that
+serves both bases, which only odd lane counts have. Lane reads go first, and the writes
+wait in the macro's write queue. Every beat takes a credit from every lane, so one full
+queue holds ``win_ready`` low for all lanes. At six lanes a class U CU lasts 44 cycles and
+its 24 beats leave only 20 in which the queues catch up, so the queues hold six words
+there. With four, a stream whose windows and descriptors start together ran at up to 47
+cycles a CU (99 in class B).
+
+The schedule model of the project simulates every macro port cycle by cycle for every
+base fraction, and reports the worst occupancy and whether a sustained stream holds
+``n0`` frames a CU at every lane count from 2 to 6. ``make lanes-check`` runs the bench's
+workload and bi16 runs at each of those lane counts.
 
 Resets
 ------

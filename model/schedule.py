@@ -12,7 +12,6 @@ import armc_model as model
 # SIZES
 CANDIDATES = 64
 SLOTS = 5
-QUEUE_WORDS = 4
 RESULT_CREDITS = 3
 FRAME_U = 4
 FRAME_B = 8
@@ -39,6 +38,12 @@ def frame(class_b):
     return FRAME_B if class_b else FRAME_U
 
 
+# Six lanes leave a class U CU only 20 cycles without a window beat. Four words
+# a queue do not cover that once windows and descriptors start together.
+def queue_words_at(lanes):
+    return 6 if lanes > 5 else 4
+
+
 # LANE TABLE
 def spec_sequence(pairs=SPEC_PAIRS):
     order = []
@@ -49,6 +54,20 @@ def spec_sequence(pairs=SPEC_PAIRS):
     return order
 
 
+# With an even lane count each base takes half of the long runs and half of the
+# short ones, so that no lane takes the window writes of both bases.
+def deal_order(counts):
+    lanes = len(counts)
+    if lanes % 2:
+        return list(range(lanes))
+    long_lanes = [lane for lane in range(lanes) if counts[lane] == max(counts)]
+    short_lanes = [lane for lane in range(lanes) if counts[lane] < max(counts)]
+    long_half = len(long_lanes) // 2
+    short_half = len(short_lanes) // 2
+    return (long_lanes[:long_half] + short_lanes[:short_half]
+            + long_lanes[long_half:] + short_lanes[short_half:])
+
+
 class LaneTable:
     def __init__(self, lanes, pairs=SPEC_PAIRS, stagger=None):
         self.lanes = lanes
@@ -57,11 +76,11 @@ class LaneTable:
         extra = CANDIDATES % lanes
         self.counts = [self.n0 if extra == 0 or lane < extra else CANDIDATES // lanes
                        for lane in range(lanes)]
-        self.runs = []
+        self.runs = [[] for _ in range(lanes)]
         start = 0
-        for count in self.counts:
-            self.runs.append(self.order[start:start + count])
-            start += count
+        for lane in deal_order(self.counts):
+            self.runs[lane] = self.order[start:start + self.counts[lane]]
+            start += self.counts[lane]
         self.stagger = [stagger(lane) if stagger else lane >> 1 for lane in range(lanes)]
         self.served = [[any(c >> 5 == base for c in run) for base in (0, 1)] for run in self.runs]
 
@@ -196,10 +215,10 @@ def window_words(table, lane, cu):
 # STREAM SIMULATION
 class Stream:
     def __init__(self, table, cus, fill_delay=FILL_DELAY, resident_delay=RESIDENT_DELAY,
-                 credit_scope="every", extra_frame=True, queue_words=QUEUE_WORDS, delays=None):
+                 credit_scope="every", extra_frame=True, queue_words=None, delays=None):
         self.table = table
         self.cus = cus
-        self.queue_words = queue_words
+        self.queue_words = queue_words or queue_words_at(table.lanes)
         self.delays = delays or [0] * len(cus)
         self.overlaps = 0
         self.max_keys = 0
@@ -748,15 +767,15 @@ A lane's reads are the sum of its two base segments because the pair tags hold t
 base; the sum is confirmed against the whole lane on random combinations.
 
 A cycle-level simulation of the whole block then runs sustained streams: all 256
-combinations of both bases' fraction classes in class U, and in class B the worst set
-of every lane and macro plus random sets. It models the issue sequencer, the fixed
-read cycles with line tags, the four-word write queue of every macro with lane reads
-first, the win_ready credit over every lane, the five slots with the resident rule and
-release, the sorter ports and CU boundary, and the result credits. It checks that every
-chunk finds its lines in its pair register, that no macro is read twice in a cycle,
-that no slot is read after release or written while in use, that the sorter never
-takes more than two costs or mixes two CUs, and that every lane copies the template
-after it is loaded and before it is replaced.
+combinations of both bases' fraction classes in class U, and in class B the worst set of
+every lane and macro plus random sets. It models the issue sequencer, the fixed read
+cycles with line tags, the write queue of every macro (four words, six at six lanes)
+with lane reads first, the win_ready credit over every lane, the five slots with the
+resident rule and release, the sorter ports and CU boundary, and the result credits. It
+checks that every chunk finds its lines in its pair register, that no macro is read
+twice in a cycle, that no slot is read after release or written while in use, that the
+sorter never takes more than two costs or mixes two CUs, and that every lane copies the
+template after it is loaded and before it is replaced.
 
 The design chooses the depth of the window fill pipeline and of the resident report.
 The model assumes a word writable %d cycles after its beat is accepted and a slot seen
@@ -967,7 +986,7 @@ def main():
                                                fill_delay=fill_delay, credit_scope=scope,
                                                queue_words=words), steady_from)
                 values.append(f"{max(result['steady'])}{'*' if result['errors'] else ''}")
-                if fill_delay == FILL_DELAY and words == QUEUE_WORDS and scope == "every":
+                if fill_delay == FILL_DELAY and words == queue_words_at(table.lanes) and scope == "every":
                     require(not result["errors"], f"window fill at {fill_delay} cycles raises errors")
             cells.append(" / ".join(values))
         out(f"  {fill_delay:11d}   {cells[0]:20s}  {cells[1]:22s}  {cells[2]:12s}  {cells[3]}")
@@ -979,7 +998,7 @@ def main():
     out("LANE COUNTS")
     out("")
     out("  lanes  n0  U interval  256/lanes  B interval  latency U/B  U bound  worst macro U / B   "
-        "stream U / B")
+        "queue  stream U / B")
     for lanes in (2, 3, 4, 5, 6):
         other = LaneTable(lanes)
         segments_u = uni_segments(other)
@@ -1001,18 +1020,21 @@ def main():
         errors = (len(result_u["errors"]) + len(result_b["errors"])
                   + sum(len(stream.errors) for _, _, stream, _ in pairs))
         rate = iu < 256 / lanes + 1
+        deepest = max(result_u["max_queue"], result_b["max_queue"])
         out(f"  {lanes:5d}  {other.n0:2d}  {iu:10d}  {256 / lanes:9.1f}  {ib:10d}  "
             f"{other.latency(False):5d}/{other.latency(True):<5d}  {-(-256 // lanes) + 20:7d}  "
-            f"{top_u:3d}/{iu:<3d} {top_b:3d}/{ib:<3d}    {span(result_u['steady'])} / "
-            f"{span(result_b['steady'])}, errors {errors}, "
+            f"{top_u:3d}/{iu:<3d} {top_b:3d}/{ib:<3d}    {deepest}/{queue_words_at(lanes)}    "
+            f"{span(result_u['steady'])} / {span(result_b['steady'])}, errors {errors}, "
             f"{'meets' if rate else 'misses'} the rate")
         require(errors == 0, f"{lanes} lanes raise errors")
         require(rate == (lanes in (2, 4, 5)), f"{lanes} lanes: rate result unexpected")
-        if rate:
-            require(top_u <= iu and top_b <= ib, f"{lanes} lanes over the port budget")
-            require(set(result_u["steady"]) == {iu} and set(result_b["steady"]) == {ib},
-                    f"{lanes} lanes do not hold the interval")
-            require(other.latency(False) <= -(-256 // lanes) + 20, f"{lanes} lanes over the latency bound")
+
+        # Three and six lanes miss the rate only by whole candidates a lane, so
+        # they must still hold n0 frames a CU.
+        require(top_u <= iu and top_b <= ib, f"{lanes} lanes over the port budget")
+        require(set(result_u["steady"]) == {iu} and set(result_b["steady"]) == {ib},
+                f"{lanes} lanes do not hold the interval")
+        require(other.latency(False) <= -(-256 // lanes) + 20, f"{lanes} lanes over the latency bound")
     out("")
     out(f"RESULT {'PASS' if not report.failures else 'FAIL'} ({len(report.failures)} failures)")
     text = "\n".join(report.lines) + "\n"

@@ -173,7 +173,7 @@ module armc_fill_slots
   end
 
   // WRITE CREDITS
-  // Each lane queue holds four words. A credit is taken by a beat for the
+  // Each lane queue holds QUEUE_WORDS words. A credit is taken by a beat for the
   // lane and comes back with the lane's write of that word, so the count is
   // the beat on its way plus the queue. It is counted from the beat
   // register, and a beat accepted in this cycle is charged to every lane
@@ -192,8 +192,8 @@ module armc_fill_slots
     for (int lane = 0; lane < LANES; lane++) begin
       even_used_next[lane] = even_used_q[lane] + 3'(wr_valid[lane]) - 3'(pop_even[lane]);
       odd_used_next[lane] = odd_used_q[lane] + 3'(wr_valid[lane]) - 3'(pop_odd[lane]);
-      room_idle[lane] = even_used_next[lane] <= 3'd3 && odd_used_next[lane] <= 3'd3;
-      room_taken[lane] = even_used_next[lane] <= 3'd2 && odd_used_next[lane] <= 3'd2;
+      room_idle[lane] = even_used_next[lane] <= 3'(QUEUE_WORDS - 1) && odd_used_next[lane] <= 3'(QUEUE_WORDS - 1);
+      room_taken[lane] = even_used_next[lane] <= 3'(QUEUE_WORDS - 2) && odd_used_next[lane] <= 3'(QUEUE_WORDS - 2);
     end
   end
 

@@ -1,4 +1,4 @@
-// Write queue of four words in front of one window macro of a lane.
+// Write queue of QUEUE_WORDS words in front of one window macro of a lane.
 module armc_lane_queue
   import armc_pkg::*;
 (
@@ -15,7 +15,7 @@ module armc_lane_queue
   output logic [SLOTS-1:0]     slots_held     // slots with a word in the queue
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = QUEUE_WORDS;
 
   typedef struct packed {
     logic [7:0]           addr;

@@ -6,6 +6,9 @@ package armc_pkg;
   localparam int CANDS = 64;
   localparam int N0 = (CANDS + LANES - 1) / LANES;
   localparam int SLOTS = 5;
+  // At six lanes a CU leaves only 20 cycles without a window beat, too few for
+  // four-word write queues to catch up after a lane's own reads held its port.
+  localparam int QUEUE_WORDS = (LANES > 5) ? 6 : 4;   // words in each lane write queue
   localparam int SCAN_CHAINS = 17;             // 16 on clk, chain 16 on ring_clk
   localparam int SAMPLE_BITS = 10;
   localparam int COST_BITS = 15;
@@ -53,11 +56,29 @@ package armc_pkg;
     return CANDS / LANES;
   endfunction
 
+  // With an even lane count, each base takes half of the long runs and half
+  // of the short ones, because a lane that served both would take the window
+  // writes of both. At six lanes the runs go to lanes 0, 1, 4, 2, 3 and 5.
+  function automatic int lane_place(input int lane);
+    int long_lanes;
+    int short_lanes;
+    long_lanes = (CANDS % LANES == 0) ? LANES : CANDS % LANES;
+    short_lanes = LANES - long_lanes;
+    if (LANES % 2 != 0 || lane < long_lanes / 2)
+      return lane;
+    if (lane < long_lanes)
+      return lane + short_lanes / 2;
+    if (lane < long_lanes + short_lanes / 2)
+      return lane - long_lanes / 2;
+    return lane;
+  endfunction
+
   function automatic int lane_start(input int lane);
     int start;
     start = 0;
-    for (int other = 0; other < lane; other++)
-      start += lane_count(other);
+    for (int other = 0; other < LANES; other++)
+      if (lane_place(other) < lane_place(lane))
+        start += lane_count(other);
     return start;
   endfunction
 
