@@ -13,6 +13,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include tools/equivalence.mk
+include scripts/lanes.mk
 
 # TESTS
 # The command that CI and the README name: the locked limits, the design
@@ -39,8 +40,8 @@ check-floorplan: $(FLOW_RESULTS)/3_place.def
 # SIGNOFF_ARGS passes options such as --release or --record to the run.
 SIGNOFF_ARGS ?=
 
-# The whole sign-off of the final layout, then the project's own checks on it,
-# which run even when sign-off fails. The sign-off's wall time,
+# The whole sign-off of the final layout, then the project's own checks on it
+# and on the RTL, which run even when sign-off fails. The sign-off's wall time,
 # the peak size of its largest process and the machine's peak memory in use,
 # sampled every 5 s, go to build/signoff/full.time. The duplicate table is
 # copied into runs/, where it is committed after a recorded run.
@@ -50,6 +51,7 @@ signoff: final views
 	@status=0; \
 	$(TIMED) build/signoff/full.time signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory rtl-checks || status=1; \
 	cp $(CHECK_BUILD)/final/dup_table.txt runs/dup_table.txt || status=1; \
 	echo "sign-off: $$(cat build/signoff/full.time)"; \
 	exit $$status

@@ -64,8 +64,8 @@
       "+test=slots",
       "+test=rows +then=desc_rules",
       "+test=ring +then=desc_clears",
-      "+test=reset_core",
-      "+test=reset_ring",
+      "+test=reset_core +then=status_core",
+      "+test=reset_ring +then=reset_both_config",
       "+test=reset_both +then=desc_resets +verilator+rand+reset+2 +verilator+seed+5",
       "+test=random +seed=1",
       "+test=random +seed=2",

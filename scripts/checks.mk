@@ -131,6 +131,18 @@ fault-overloaded-copy: $(FAULT_DATABASE)
 # inside the design, so this runs as an own check.
 GATE_RUNS := workload bi16 classes slots rows ring reset_core reset_ring straddle
 
-.PHONY: gate-check
+.PHONY: gate-check rtl-checks
 gate-check:
 	SIMULATE="$(SIMULATE)" PYTHON=$(PYTHON) tests/gating/gate_check.sh $(DESIGN_JSON) $(CHECK_BUILD)/gate $(GATE_RUNS)
+
+# RTL CHECKS
+# The gate check and the lane sweep, both run, and the target fails if
+# either failed.
+rtl-checks:
+	@failed=""; \
+	for check in gate-check lanes-check; do \
+		echo "=== $$check"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL RTL checks:$$failed"; exit 1; fi; \
+	echo "PASS RTL checks"

@@ -9,7 +9,7 @@ module armc_tb;
   localparam int MAX_WIN = 65536;
   localparam int MAX_REC = 32768;
   localparam int MAX_JOBS = 2048;
-  localparam int MAX_FRAMES = 4096;
+  localparam int MAX_FRAMES = 16384;
   localparam int MAX_EVENTS = 16384;
 
   // TIMING
@@ -28,7 +28,11 @@ module armc_tb;
   localparam int  FIRST_LOAD = 5;               // ring edge of the first load after a ring release
   localparam int  LANDING_EDGE = 3;             // clk edge after a load that applies a clear
   localparam real TIME_EPS = 0.0005;
-  localparam real RUN_LIMIT_NS = 400000.0;
+  localparam int  BOTH_POINTS = 36;             // resets of both pins over one handshake round
+  localparam real BOTH_STEP = 1.69;             // 36 steps over 60.8 ns
+  localparam int  STATUS_POINTS = 2400;         // 100 points of the STATUS round at 24 lengths
+  localparam real STATUS_STEP = 0.61;
+  localparam real RUN_LIMIT_NS = 1000000.0;
 
   // TRAFFIC MODES
   localparam int PRESENT_EAGER = 0;             // as soon as the previous CU is taken
@@ -40,6 +44,7 @@ module armc_tb;
   localparam int REC_EARLY = 0;
   localparam int REC_AIM = 1;                   // last beat on the expected acceptance
   localparam int REC_RANDOM = 2;
+  localparam int REC_SENT = 3;                  // group sent for an earlier job of the CU
   localparam int WIN_FULL = 0;
   localparam int WIN_RANDOM = 1;
   localparam int RES_HIGH = 0;
@@ -411,6 +416,7 @@ module armc_tb;
   logic [199:0] job_desc [MAX_JOBS];
   bit     job_illegal [MAX_JOBS];
   bit     job_checked [MAX_JOBS];             // result compared with the case's
+  logic [79:0] job_result [MAX_JOBS];
   longint job_at [MAX_JOBS];                  // clk edge for PRESENT_AT
   longint job_present_edge [MAX_JOBS];
   longint job_limit_edge [MAX_JOBS];
@@ -423,6 +429,7 @@ module armc_tb;
   int     desc_next;
   int     desc_limit;                         // jobs from here on wait
   bit     desc_enable;
+  bit     desc_early;                         // descriptors go without waiting for CONFIG
   bit     win_enable;
   bit     win_just_in_time;                   // a window starts once the CU before it is taken
   bit     traffic_on;
@@ -797,7 +804,7 @@ module armc_tb;
     longint base;
 
     cu = job_cu[job];
-    beats = cu_rec_beats(cu);
+    beats = (job_rec_mode[job] == REC_SENT) ? 0 : cu_rec_beats(cu);
     limit = (job > 0) ? job_accept[job - 1] + accept_gap(cu_bi[job_cu[job - 1]], cu_bi[cu]) : -1;
     start = max2(max2(now + 1, rec_allowed_edge), rec_last_edge + REC_SPACING);
     if (rec_plan_edge.size() > 0)
@@ -1017,6 +1024,7 @@ module armc_tb;
       fail($sformatf("CU %0d result %h, expected %h", job, res_data, cu_expect[job_cu[job]]));
     if (!job_checked[job] && $isunknown(res_data))
       unknown_results++;
+    job_result[job] = res_data;
     void'(res_pending.pop_front());
     result_time = $realtime;
     delivered_total++;
@@ -1173,7 +1181,8 @@ module armc_tb;
       if (!desc_valid || accepted_now) begin
         desc_valid <= 1'b0;
         if (traffic_on && desc_enable && desc_next < job_count && desc_next < desc_limit &&
-            job_planned[desc_next] && now + 1 >= job_present_edge[desc_next] && config_ready(desc_next)) begin
+            job_planned[desc_next] && now + 1 >= job_present_edge[desc_next] &&
+            (desc_early || config_ready(desc_next))) begin
           desc_valid <= 1'b1;
           desc_data <= job_desc[desc_next];
           job_shown_edge[desc_next] = now + 1;
@@ -1571,6 +1580,22 @@ module armc_tb;
     frame_lost[frame] = 0;
     frame_start_edge[frame] = -1;
     frame_start_at[frame] = byte3_edge - 3;
+    ring_queue.push_back(frame);
+  endtask
+
+  // A read whose byte 2 falls on a given ring edge. The port must be free
+  // from a cycle before, so a late start is reported by the caller.
+  task automatic ring_read_at(input logic [7:0] address, input longint byte2_edge, output int frame);
+    frames_made++;
+    if (frames_made >= MAX_FRAMES)
+      abort("too many ring frames");
+    frame = frames_made;
+    frame_bytes[frame] = {8'h00, 8'h00, address, 8'h80};
+    frame_echo[frame] = 0;
+    frame_done[frame] = 0;
+    frame_lost[frame] = 0;
+    frame_start_edge[frame] = -1;
+    frame_start_at[frame] = byte2_edge - 2;
     ring_queue.push_back(frame);
   endtask
 
@@ -3620,6 +3645,231 @@ module armc_tb;
              set_size[set], copies, exact_accepts, unknown_results, status_reads);
   endtask
 
+  // BOTH RESETS AND THE FIRST CU
+  // Pin changes stay clear of the rising edges of the clock that samples them.
+  function automatic bit near_edge(input real when, input real first, input real period);
+    real phase;
+    phase = when - first - $floor((when - first) / period) * period;
+    return phase < 0.03 || phase > period - 0.03;
+  endfunction
+
+  // Both resets at 36 points of one handshake round, from the same instant
+  // or with either pin one to four clk cycles ahead, each pin low for its
+  // minimum length. CONFIG holds 0, 1 or 2 before. A uni 16x16 CU that uses
+  // both template sides has its window on the port into slot 0 and its
+  // descriptor waiting from the first cycle after the core reset. The same
+  // CU runs just before under the old value: that leaves its template in the
+  // line buffer and edge store, and shows the result a stale CONFIG gives.
+  // A CU whose result does not tell the two values apart is passed over.
+  task automatic run_reset_both_config();
+    int          set;
+    int          sided [$];
+    int          next_sided;
+    int          tries;
+    int          cu;
+    int          job;
+    int          order;
+    int          lead;
+    int          first_errors;
+    int          early;
+    int          before_ring;
+    int          stale;
+    logic [1:0]  held;
+    logic [79:0] old_result;
+    longint      earliest;
+    real         load_time;
+    real         start;
+    real         fall;
+    real         core_fall;
+    real         ring_fall;
+    real         ready_after;
+    real         ready_min;
+    real         ready_max;
+    string       pins;
+
+    load_set("uni16", set);
+    for (int i = 0; i < set_size[set]; i++)
+      if (cu_config(set_first[set] + i) == 3 && cu_desc[set_first[set] + i][169:168] == 2'b11)
+        sided.push_back(set_first[set] + i);
+    if (sided.size() == 0)
+      abort("the uni16 set needs CUs with both template sides in use under CONFIG 0003");
+    res_mode = RES_HIGH;
+    win_mode = WIN_FULL;
+    ring_gap_max = 0;
+    config_early = 0;
+    early = 0;
+    before_ring = 0;
+    stale = 0;
+    ready_min = 1.0e9;
+    ready_max = 0.0;
+    next_sided = 0;
+
+    for (int point = 0; point < BOTH_POINTS; point++) begin
+      held = 2'(point % 3);
+      order = (point / 3) % 3;
+      lead = (order == 0) ? 0 : 1 + (point / 9) % 4;
+      first_errors = errors;
+
+      // the CU under the old value
+      wait_idle();
+      ring_write(8'h01, {14'd0, held});
+      wait_until_ns(config_time + CONFIG_SETTLE);
+      desc_early = 1;
+      tries = 0;
+      do begin
+        cu = sided[next_sided % sided.size()];
+        next_sided++;
+        tries++;
+        job = job_count;
+        add_job(cu, PRESENT_EAGER, REC_EARLY, 0);
+        job_checked[job] = 0;
+        start_traffic();
+        wait_drained();
+        old_result = job_result[job];
+      end while (old_result === cu_expect[cu] && tries < sided.size());
+      if (old_result === cu_expect[cu])
+        abort($sformatf("bench: no CU of the uni16 set tells CONFIG %0d from 0003", held));
+
+      // both pins, the first at a stepped point after a hold load
+      load_time = ring_edge_time(ring_load_after(ring_edges + 1));
+      start = load_time + BOTH_STEP * point;
+      do begin
+        start += 0.07;
+        core_fall = start + ((order == 2) ? lead * period_ns : 0.0);
+        ring_fall = start + ((order == 1) ? lead * period_ns : 0.0);
+      end while (near_edge(core_fall, period_ns - clock_high, period_ns) ||
+                 near_edge(ring_fall, RING_PHASE, RING_PERIOD));
+      fall = start;
+      case (order)
+        0:       pins = "both pins together";
+        1:       pins = $sformatf("rst_n %0d clk cycles ahead", lead);
+        default: pins = $sformatf("ring_rst_n %0d clk cycles ahead", lead);
+      endcase
+      fork
+        begin
+          wait_until_ns(core_fall);
+          rst_n = 1'b0;
+          #(RESET_CYCLES * period_ns + 0.001);
+          rst_n = 1'b1;
+          job = job_count;
+          add_job(cu, PRESENT_EAGER, REC_SENT, 0);
+          traffic_on = 1;
+        end
+        begin
+          wait_until_ns(ring_fall);
+          ring_rst_n = 1'b0;
+          ring_reset_start();
+          #(RESET_CYCLES * RING_PERIOD + 0.001);
+          ring_rst_n = 1'b1;
+          ring_reset_end();
+        end
+      join
+      if (job != 0)
+        abort("bench: the core reset left jobs behind");
+      wait_drained();
+      desc_early = 0;
+
+      // The copy of the first load after the ring release lands on the
+      // third clk edge after the load, or on the second in silicon.
+      // desc_ready rises on the edge after that, so no CU can go before the
+      // fourth edge.
+      earliest = clk_edge_after(ring_edge_time(ring_load_first)) + LANDING_EDGE;
+      ready_after = clk_edge_time(first_ready_after_release) - fall;
+      if (ready_after < ready_min)
+        ready_min = ready_after;
+      if (ready_after > ready_max)
+        ready_max = ready_after;
+      if (first_ready_after_release < earliest) begin
+        early++;
+        if (clk_edge_time(first_ready_after_release) < ring_release_time)
+          before_ring++;
+        fail($sformatf("desc_ready high %0.2f ns after both resets fell (%s), before CONFIG 0003 can cross at %0.2f ns%s",
+                       ready_after, pins, clk_edge_time(earliest) - fall,
+                       (clk_edge_time(first_ready_after_release) < ring_release_time) ? ", with ring_rst_n still low" : ""));
+      end
+      if (job_result[job] === old_result)
+        stale++;
+      if (errors > first_errors)
+        $display("the errors above are from both resets at point %0d: %s, the first %0.2f ns after a hold load, CONFIG %0d before",
+                 point, pins, fall - load_time, held);
+    end
+    quiet_status_check();
+    $display("reset_both_config: %0d resets of both pins over one handshake round, desc_ready first high %0.1f to %0.1f ns after the first pin fell, %0d too early, %0d results from the old CONFIG",
+             BOTH_POINTS, ready_min, ready_max, early, stale);
+    if (early > 0 || stale > 0)
+      fail($sformatf("%0d of %0d resets of both pins took a CU before CONFIG 0003 crossed (%0d with ring_rst_n still low), %0d gave the old CONFIG's result",
+                     early, BOTH_POINTS, before_ring, stale));
+  endtask
+
+  // STATUS CROSSING UNDER CORE RESETS
+  // A snapshot passes the ring's two-flop synchronizer before the ring copies
+  // it, and a read returns the copy held at the edge of its byte 2. Even with
+  // the synchronizer one edge early, a hold load at time t is read from the
+  // third ring edge after t on. The core can load the hold register from the
+  // fourth clk edge after rst_n rises, so a read whose byte 2 falls on the
+  // second ring edge after that must show the snapshot from before the reset.
+  // Showing the one after it means that the core reloaded the hold register
+  // while the ring copied it.
+  //
+  // Core resets of 8 to 31 cycles at 100 points of the STATUS round. Before
+  // each, rec_overflow is set and read back from the ring, so the snapshot
+  // before the reset differs from the one after it (0000). The first ten
+  // faulty resets are listed and the rest counted.
+  task automatic run_status_core();
+    int          frame;
+    int          polls;
+    int          length;
+    int          early;
+    longint      byte2;
+    real         fall;
+    real         release_time;
+    real         reload;
+    logic [15:0] value;
+
+    wait_idle();
+    ring_gap_max = 0;
+    early = 0;
+    for (int point = 0; point < STATUS_POINTS; point++) begin
+      overrun_rec_queue();
+      polls = 0;
+      do begin
+        ring_read(8'h02, value);
+        polls++;
+      end while (value[1] !== 1'b1 && polls < 8);
+      if (value[1] !== 1'b1)
+        abort("bench: rec_overflow did not reach the ring within eight STATUS reads");
+
+      // the reset, and a read timed against its release
+      length = RESET_CYCLES + point % 24;
+      fall = clear_of_edges($realtime + 2.0 * RING_PERIOD + STATUS_STEP * (point / 24));
+      release_time = fall + length * period_ns;
+      reload = clk_edge_time(clk_edge_after(release_time) + 3);
+      byte2 = longint'($floor((reload - RING_PHASE) / RING_PERIOD)) + 2;
+      ring_read_at(8'h02, byte2, frame);
+      wait_until_ns(fall);
+      rst_n = 1'b0;
+      #(length * period_ns);
+      rst_n = 1'b1;
+      ring_wait(frame);
+      if (frame_start_edge[frame] != byte2 - 2)
+        fail($sformatf("bench: a timed STATUS read started on ring edge %0d, not %0d", frame_start_edge[frame],
+                       byte2 - 2));
+      value = frame_reply[frame][31:16];
+      if (value[1] !== 1'b1) begin
+        early++;
+        if (early <= 10)
+          fail($sformatf("STATUS %h read at %0.2f ns, %0.2f ns after a core reset of %0d cycles could first reload the hold register: the ring copied a snapshot taken after it had caught the request",
+                         value, ring_edge_time(byte2), ring_edge_time(byte2) - reload, length));
+      end
+    end
+    quiet_status_check();
+    $display("status_core: %0d core resets of %0d to %0d cycles over the STATUS round, %0d showed a snapshot taken after the reset at the second ring edge",
+             STATUS_POINTS, RESET_CYCLES, RESET_CYCLES + 23, early);
+    if (early > 0)
+      fail($sformatf("%0d of %0d core resets reloaded the STATUS hold register while the ring copied it", early,
+                     STATUS_POINTS));
+  endtask
+
   // A run may name a second test with +then=, which starts once the first
   // has ended, so the bench keeps within its count of runs.
   task automatic run_test(input string name);
@@ -3642,6 +3892,8 @@ module armc_tb;
       "desc_clears":  run_desc_clears();
       "desc_resets":  run_desc_resets();
       "desc_workload": run_desc_workload();
+      "reset_both_config": run_reset_both_config();
+      "status_core":  run_status_core();
       default:        abort($sformatf("unknown test '%s'", name));
     endcase
   endtask
@@ -3659,6 +3911,7 @@ module armc_tb;
     desc_next = 0;
     desc_limit = MAX_JOBS;
     desc_enable = 1;
+    desc_early = 0;
     win_enable = 1;
     win_just_in_time = 0;
     traffic_on = 0;
