@@ -14,6 +14,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include tools/equivalence.mk
 include scripts/lanes.mk
+include scripts/crossing.mk
 
 # TESTS
 # The command that CI and the README name: the locked limits, the design

@@ -136,11 +136,11 @@ gate-check:
 	SIMULATE="$(SIMULATE)" PYTHON=$(PYTHON) tests/gating/gate_check.sh $(DESIGN_JSON) $(CHECK_BUILD)/gate $(GATE_RUNS)
 
 # RTL CHECKS
-# The gate check and the lane sweep, both run, and the target fails if
-# either failed.
+# The gate check, the status crossing check and the lane sweep, each run,
+# and the target fails if any of them failed.
 rtl-checks:
 	@failed=""; \
-	for check in gate-check lanes-check; do \
+	for check in gate-check status-check lanes-check; do \
 		echo "=== $$check"; \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \

@@ -122,3 +122,15 @@ name = "window_fill_gate_open"
 build = "sed -i 's/.enable  (queue_busy | template_busy | rst)/.enable  (1 | rst)/' rtl/armc_window_fill.sv"
 command = "make gate-check"
 says = "FAIL gate check in run"
+
+# The lane sweep fails with four-word write queues at six lanes, and the
+# status crossing check with the status request dropped by a core reset.
+[[fault]]
+patch = "tests/faults/four_word_queues.patch"
+command = "make lanes-check"
+says = "FAIL lanes 6, windows together"
+
+[[fault]]
+patch = "tests/faults/status_request_dropped.patch"
+command = "make status-check"
+says = "FAIL status crossing in run"

@@ -432,6 +432,8 @@ module armc_tb;
   bit     desc_early;                         // descriptors go without waiting for CONFIG
   bit     win_enable;
   bit     win_just_in_time;                   // a window starts once the CU before it is taken
+  bit     win_after_desc;                     // the next window waits for a descriptor
+  bit     together;                           // +together: the stream's first window waits too
   bit     traffic_on;
   int     win_job;
   int     win_index;
@@ -1186,6 +1188,7 @@ module armc_tb;
           desc_valid <= 1'b1;
           desc_data <= job_desc[desc_next];
           job_shown_edge[desc_next] = now + 1;
+          win_after_desc = 0;
         end
       end
 
@@ -1196,7 +1199,8 @@ module armc_tb;
           win_gap = 1 + random_below(3);
         if (win_gap > 0) begin
           win_gap--;
-        end else if (traffic_on && win_enable && win_job < job_count && (!win_just_in_time || win_job <= desc_next)) begin
+        end else if (traffic_on && win_enable && !win_after_desc && win_job < job_count &&
+                     (!win_just_in_time || win_job <= desc_next)) begin
           if (win_job == inject_job && win_index == inject_after && !inject_sent) begin
             if (inject_edge < 0 || now + 1 >= inject_edge) begin
               win_valid <= 1'b1;
@@ -1736,29 +1740,39 @@ module armc_tb;
     traffic_on = 1;
   endtask
 
+  // With +together the first window waits for the first descriptor, which
+  // waits for the configuration. Otherwise the windows fill the slots while
+  // the descriptors wait, and each descriptor then waits for its window.
+  task automatic start_stream();
+    win_after_desc = together;
+    start_traffic();
+  endtask
+
   // TESTS
+  // A sustained stream takes a CU every N0 frames, as whole candidates per
+  // lane allow.
   task automatic run_workload();
     int set;
     load_set("uni16", set);
     add_set(set, PRESENT_EAGER, REC_EARLY);
-    start_traffic();
+    start_stream();
     wait_drained();
     if (uni16_interval_max < 0)
       fail("no steady-state interval between uni 16x16 CUs was measured");
+    else if (uni16_interval_max > N0 * FRAME_U)
+      fail($sformatf("uni 16x16 CUs accepted every %0d cycles, more than %0d", uni16_interval_max, N0 * FRAME_U));
     if (uni16_latency_max < 0)
       fail("no uni 16x16 latency was measured");
   endtask
 
-  // Same measurement as the workload on a class B stream, bound by two
-  // uni-predicted CU times.
   task automatic run_bi16();
     int set;
     int bound;
     load_set("bi16", set);
     add_set(set, PRESENT_EAGER, REC_EARLY);
-    start_traffic();
+    start_stream();
     wait_drained();
-    bound = 2 * ((256 + LANES - 1) / LANES);
+    bound = N0 * FRAME_B;
     if (bi16_interval_max < 0)
       fail("no steady-state interval between bi 16x16 CUs was measured");
     else if (bi16_interval_max > bound)
@@ -3914,6 +3928,8 @@ module armc_tb;
     desc_early = 0;
     win_enable = 1;
     win_just_in_time = 0;
+    win_after_desc = 0;
+    together = $test$plusargs("together");
     traffic_on = 0;
     win_job = 0;
     win_index = 0;
