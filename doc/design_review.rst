@@ -34,16 +34,20 @@ First review
      - The shared lane needs 32 reads and 24 writes in a 52-cycle CU on one macro port.
      - serious
      - Only the line that changes is reloaded; the shared lane takes the horizontal
-       axial candidates of both bases, whose above pair never changes.
+       axial candidates of both bases, whose above pair never changes. With an even
+       lane count no lane serves both bases, and at six lanes the write queues hold six
+       words (row G3).
      - schedule model report (worst port occupancy per macro over every base
-       fraction); ``test=workload`` (goal ``uni16_rate_excess``)
+       fraction, streams at two to six lanes); ``test=workload`` (goal
+       ``uni16_rate_excess``); ``make lanes-check``
    * - R3
      - Two-beat lane buffers behind one ``win_ready`` throttle the stream and overflow
        with beats in flight.
      - serious
-     - Four-word write queue per macro; ``win_ready`` is a credit over the beats in
-       flight. Each beat takes a credit from every lane, since its base is not known
-       before it arrives; that costs at most a cycle of ``win_ready``.
+     - Four-word write queue per macro (six words at six lanes); ``win_ready`` is a
+       credit over the beats in flight. Each beat takes a credit from every lane, since
+       its base is not known before it arrives; that costs at most a cycle of
+       ``win_ready``.
      - ``test=workload`` with beats at full rate, bit-exact; schedule model
    * - R4
      - With five slots busy, the sixth window overwrites a slot still being read.
@@ -398,3 +402,55 @@ In this section F1 to F4 name the ECO 4 review's findings.
        1.3 rules and used ones to ordinary logic; the ring fault removes group 123, which
        keeps the unused ``ring_clk`` flops.
      - the 1.4 spare check and its four planted faults in ``fassaite_armc_eco4`` (runs 24 and 27)
+
+Release 2.0 review
+------------------
+
+Three defects were shown at the ports of release 1.4. Each row names the test that fails
+on release 1.4's RTL and passes on release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - ``CONFIG`` at 0x0000, then both resets from the same instant at their minimum
+       lengths, a window and a waiting descriptor from the first cycle after the core
+       reset: ``desc_ready`` rises while ``ring_rst_n`` is still low, and the CU uses the
+       old ``CONFIG``. The ring side loads its hold register at the first or second
+       ``ring_clk`` edge after the pin falls, before its reset asserts, and the core takes
+       that copy after its own, shorter reset.
+     - serious
+     - The core drops the first copy after a core reset. A round lasts six ``ring_clk``
+       cycles, so the second copy comes from a load made after the ring side entered its
+       reset.
+     - bench ``test=reset_ring`` then ``reset_both_config`` (both resets swept over the
+       round's phases, either pin a few ``clk`` cycles ahead)
+   * - G2
+     - A core reset of 8 to 31 cycles whose assertion falls while the status request is
+       up and the ring has caught it: the reset drops the request, and ``status_hold``
+       reloads 5 to 705 ps before the ``ring_clk`` edge that copies it (33 of 2,400
+       resets), inside the one core period that the crossing's exception allows.
+     - serious
+     - A core reset lets a raised request finish its round, and a ring reset holds the
+       status acknowledge high, so the hold register reloads only after the ring has
+       copied it.
+     - bench ``test=reset_core`` then ``status_core`` (2,400 resets, each followed by a
+       ``STATUS`` read timed to catch a snapshot taken after the reset); ``make
+       status-check`` (a checker bound to the ring node at every ring copy)
+   * - G3
+     - Six lanes under the sustained workload: 28 of 54 intervals above 44 cycles, worst
+       52. Lane 2 serves both bases, so it takes every window write of both and reloads
+       its lines for two vertical candidates, and its write queues run short of port
+       cycles.
+     - minor
+     - With an even lane count each base takes half of the long runs and half of the
+       short ones, so no lane serves both bases, and at six lanes the lane write queues
+       hold six words. Five lanes are unchanged (synthesis gives the same netlist).
+     - ``make lanes-check`` (the workload and bi16 runs at 2 to 6 lanes, windows ahead
+       of the descriptors and together) in ``make signoff`` and CI; schedule model
