@@ -4,7 +4,7 @@ PYTHON ?= python3
 
 # The recorded run whose routed database made the committed generated files
 # (runs/dup_table.txt and the views); raised with each recorded run.
-RUN_NAME ?= 12
+RUN_NAME ?= 28
 
 .PHONY: all test model early check-floorplan signoff clean
 all: place
