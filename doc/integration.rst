@@ -110,9 +110,9 @@ the ring outputs are driven from registers. The block was closed with a clock
 uncertainty of 21 ps for setup and 8 ps for hold and a derate of 5% on cells and nets
 (10% on the SRAMs).
 
-The port registers' clocks arrive within 31.5 ps of the mean arrival at SS in the last
-signed-off run (run 12, release 1.0), against a limit of 35.5 ps. A later change to the
-clock tree can use up that margin.
+The port registers' clocks arrive within 26.9 ps of the mean arrival at SS in release
+2.0 (run 28), against a limit of 35.5 ps. A later change to the clock tree can use up
+that margin.
 
 The views give SS (0.63 V, 100 C) and FF (0.77 V, 0 C) only. There is no TT model, the
 SRAM views are typical only (used at both corners with a 10% derate), and the models
@@ -153,15 +153,15 @@ Scan
 ----
 
 Full scan uses 17 chains, with ports ``scan_in[16:0]``, ``scan_out[16:0]`` and
-``scan_en`` on the south edge, and 29,908 scan flops.
+``scan_en`` on the south edge, and 29,919 scan flops in release 2.0.
 
-===========  ============  ===============
-chains       clock         flops a chain
-===========  ============  ===============
-0 to 14      ``clk``       1866
-15           ``clk``       1867
-16           ``ring_clk``  51
-===========  ============  ===============
+=====================  ============  ===============
+chains                 clock         flops a chain
+=====================  ============  ===============
+3, 7, 11 and 15        ``clk``       1867
+the other 12 of 0-15   ``clk``       1866
+16                     ``ring_clk``  59
+=====================  ============  ===============
 
 In shift ``scan_en`` is high, which also opens every clock gate, and both clocks run
 at 100 MHz. In functional mode it is tied low. ASAP7 scan flops have only an inverted
@@ -171,10 +171,10 @@ placement, so test patterns must be generated from the delivered netlist.
 Power
 -----
 
-``VDD`` and ``VSS`` reach the block only through its M9 straps. The figures below are from
-run 12, the release run, and every one that involves the SRAMs is an estimate.
-The static IR drop is 1.27% on VDD (8.87 mV) and 1.14% on VSS, against 3% for the
-block's share of each rail. The analysis assumes:
+``VDD`` and ``VSS`` reach the block only through its M9 straps. The figures below are
+release 2.0's, from run 28, and every one that involves the SRAMs is an estimate. The
+static IR drop is 1.09% on VDD (7.64 mV) and 0.99% on VSS, against 3% for the block's
+share of each rail. The analysis assumes:
 
 - ideal sources feeding the 16 M9 pin shapes of each net,
 - 2 mW for each SRAM macro on top of what its view states, because the SRAM views hold no
@@ -184,9 +184,9 @@ block's share of each rail. The analysis assumes:
 =================================  ==============
 workload power at TT               mW
 =================================  ==============
-total                              148.3
-internal                           88.8
-switching                          29.4
+total                              147.2
+internal                           87.8
+switching                          29.2
 leakage                            2.1
 SRAM macros (estimate)             76.8
 =================================  ==============
@@ -450,17 +450,42 @@ cells moved, resized             0, 0            0, 0
 nets routed again                at most 138     125
 ===============================  ==============  ======
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout from synthesis, signed off with ``fassaite_armc``. Its
+function is release 1.4's with three mends, and its ports, pins, pin order, outline,
+boundary budgets, clocks and constraints are those of release 1.4. A partition sees two
+changes:
+
+- After a core reset ``desc_ready`` waits for the second configuration copy from the
+  ring, 6 to 12 ``ring_clk`` cycles after the release (section Clocks and resets).
+- Resets of both pins that overlap, in either order, give ``CONFIG``'s reset value to the
+  first CU after them.
+
+=============================  ===============================================================
+view                           release 2.0
+=============================  ===============================================================
+abstract (LEF)                 equal to release 1.0's, line for line
+timing models (SS, FF)         rebuilt from the new layout, committed in ``views/``
+constraints (func, shift)      release 1.2's
+GDS, netlist, SPEF, pin order  rebuilt from the new layout
+=============================  ===============================================================
+
+The layout has no spare cells, so a metal-only change has none to use. Release 1.0's
+timing models are those in ``views/`` at commit 7b64b74, and releases 1.1 to 1.4 keep
+theirs in ``views/eco1/`` to ``views/eco4/``.
+
 Rebuilding the views
 --------------------
 
 From a clean checkout::
 
    make views          # the flow from synthesis to the final layout if needed, then the views
-   make eco1-views     # ECO 1 on that layout, then release 1.1's views
-   make eco2-views     # ECO 2 on release 1.1's layout, then release 1.2's views
-   make eco3-views     # ECO 3 on release 1.2's layout, then release 1.3's views
-   make eco4-views     # ECO 4 on release 1.3's layout, then release 1.4's views
-   make signoff        # every release's views, its whole sign-off and the own checks
+   make signoff        # the views, the whole sign-off, the own checks and the RTL checks
+
+Releases 1.0 to 1.4 rebuild the same way at commit 7b64b74, where ``make eco1-views`` to
+``make eco4-views`` build each ECO on the layout of the release before.
 
 A flow stage is redone only when the content of its inputs has changed, and
 ``RUN_NAME`` names the run in the first line of the generated views. In the sign-off the

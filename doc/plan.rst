@@ -456,7 +456,8 @@ cycles a CU (99 in class B).
 The schedule model of the project simulates every macro port cycle by cycle for every
 base fraction, and reports the worst occupancy and whether a sustained stream holds
 ``n0`` frames a CU at every lane count from 2 to 6. ``make lanes-check`` runs the bench's
-workload and bi16 runs at each of those lane counts.
+workload and bi16 runs at each of those lane counts, once with the windows ahead of the
+descriptors and once with both starting together.
 
 Resets
 ------
@@ -1049,3 +1050,37 @@ Checks
   routed again (the map's 72 new, 39 tapped and 11 tie nets, and an absolute 16).
 - Views: the LEF equals release 1.0's; the SS and FF timing models are committed under
   ``views/eco4/``.
+
+Release 2.0: a new layout from synthesis
+----------------------------------------
+
+Release 2.0 mends three defects at the ports of release 1.4 (design review, section
+Release 2.0 review). The configuration copy after a core reset and the status request
+through a core reset are mended in the ring node (section Configuration ring), and six
+lanes get a lane placement and write queues of their own (sections Lane table and SRAM
+port budget). The first mend needs a new flip-flop on the ungated ``clk`` tree, where
+release 1.4 has no unused spare flop left, so release 2.0 is laid out again from
+synthesis instead of by a fifth ECO.
+
+Sources
+~~~~~~~
+
+The RTL and bench patches of ECO 1 and ECO 4 and the constraint and bench patches of
+ECO 2 are applied in ``rtl/``, ``tb/`` and ``constraints/``, so release 2.0 starts from
+release 1.4's function and its 70 ps clock path slew limit. At five lanes the two lane
+mends leave the netlist as it was, because synthesis of the RTL with and without them
+gives the same netlist, byte for byte.
+
+Layout
+~~~~~~
+
+The flow is release 1.0's, unchanged. Its clock tree comes within the 70 ps limit at
+every tree pin without ECO 2's splits (worst 65.2 ps at SS in run 28), and the clock
+report among the own checks holds it there. ECO 3's spare cells are not in the new layout. Their script
+places its groups by release 1.2's clock leaves and has not been made to run on another
+layout, so release 2.0 has no spare cells for metal-only changes. ECO 4's flag is
+synthesized from the RTL like every other register.
+
+The ECO scripts, patches and configurations stay in ``eco/`` and ``signoff/``, outside the
+build and CI. They build releases 1.1 to 1.4 at commit 7b64b74, where their sources
+still apply.
