@@ -440,7 +440,7 @@ on release 1.4's RTL and passes on release 2.0's.
      - A core reset lets a raised request finish its round, and a ring reset holds the
        status acknowledge high, so the hold register reloads only after the ring has
        copied it.
-     - bench ``test=reset_core`` then ``status_core`` (2,400 resets, each followed by a
+     - bench ``test=reset_core`` then ``status_core`` (768 resets, each followed by a
        ``STATUS`` read timed to catch a snapshot taken after the reset); ``make
        status-check`` (a checker bound to the ring node at every ring copy)
    * - G3

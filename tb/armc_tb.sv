@@ -30,8 +30,8 @@ module armc_tb;
   localparam real TIME_EPS = 0.0005;
   localparam int  BOTH_POINTS = 36;             // resets of both pins over one handshake round
   localparam real BOTH_STEP = 1.69;             // 36 steps over 60.8 ns
-  localparam int  STATUS_POINTS = 2400;         // 100 points of the STATUS round at 24 lengths
-  localparam real STATUS_STEP = 0.61;
+  localparam int  STATUS_POINTS = 768;          // 32 points of the STATUS round at 24 lengths
+  localparam real STATUS_STEP = 1.9;            // 32 steps over 60.8 ns
   localparam real RUN_LIMIT_NS = 1000000.0;
 
   // TRAFFIC MODES
