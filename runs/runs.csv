@@ -31,3 +31,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell 
 26_release_1_4_stopped,2026-12-26,d9276d0 (RTL 5d2f725 with the ECO 1 and ECO 4 patches),make signoff --release of five configurations: layouts and views pass; the ECO 4 sign-off found no 1.4 sources or netlist (stopped),,,,,,,,
 27_release_1_4,2026-12-26,7b64b74 (RTL 5d2f725 with the ECO 1 and ECO 4 patches),whole sign-off --release of five configurations (pass),6.7,0,0.6,0,0,20851,118617,70.5
 28_release_2_0_layout,2026-12-26,d45f497 (release 2.0 RTL; the five-lane netlist equals the one laid out),whole sign-off --record of the new layout (layout groups pass; bench groups rerun on the committed bench and pass),8.1,0,7.4,0,0,20466,115786,69.8
+29_release_2_0,2026-12-26,cbf2c39 (release 2.0 RTL),make signoff --release from a clean checkout: whole sign-off (pass) and own and RTL checks (pass),8.1,0,7.4,0,0,20466,115786,69.8
