@@ -300,8 +300,9 @@ rises, ``ring_in_valid`` stays low for 6 ``ring_clk`` cycles. ``desc_ready``,
 during a ring reset. A core reset drops the CUs in flight and their windows; the
 partition starts again from slot 0. After a core reset ``desc_ready`` stays low until the
 configuration has crossed from the ring twice, because the core drops the first copy
-after its reset. With both clocks running that is 6 to 12 ``ring_clk`` cycles after the
-core reset's release, or later while a ring reset holds the ring node. When the two resets
+after its reset. With both clocks running that is 6 to 12 ``ring_clk`` cycles and a few
+``clk`` cycles after the core reset's release, or later while a ring reset holds the ring
+node. When the two resets
 overlap, in either order, the first CU accepted after them uses ``CONFIG``'s reset value.
 
 Either clock may stop between transfers. The configuration and status handshakes advance

@@ -450,8 +450,8 @@ serves both bases, which only odd lane counts have. Lane reads go first, and the
 wait in the macro's write queue. Every beat takes a credit from every lane, so one full
 queue holds ``win_ready`` low for all lanes. At six lanes a class U CU lasts 44 cycles and
 its 24 beats leave only 20 in which the queues catch up, so the queues hold six words
-there. With four, a stream whose windows and descriptors start together ran at up to 47
-cycles a CU (99 in class B).
+there. With four words a stream whose windows and descriptors start together would take
+up to 47 cycles a CU (99 in class B).
 
 The schedule model of the project simulates every macro port cycle by cycle for every
 base fraction, and reports the worst occupancy and whether a sustained stream holds
@@ -757,18 +757,18 @@ Group
 A group is one tie-low cell and 15 spare cells, all LVT, of the design's own masters where
 it has one of the kind: 16 cells.
 
-==================  ==========================  =====  ===============================================
-kind                master                      count  use
-==================  ==========================  =====  ===============================================
-tie-low             ``TIELOx1_ASAP7_75t_L``     1      the group's tie net ``spare_NNN_lo``
-scan flop           ``SDFHx1_ASAP7_75t_L``      2      a new state bit, stitched in by rewiring SI/SE
-inverter            ``INVx2_ASAP7_75t_L``       2      polarity, small fixes
-buffer              ``BUFx4_ASAP7_75t_L``       2      repair of a rewired net, fanout
-NAND2, NOR2         ``NAND2x1``, ``NOR2x1``     2 each control terms
-AOI22, OAI22        ``AOI22x1``, ``OAI22x1``    1 each a mux or an enable term
-XOR2, XNOR2         ``XOR2x1``, ``XNOR2x1``     1 each compare, parity, an adder bit
-MAJ                 ``MAJx2_ASAP7_75t_L``       1      an adder's carry
-==================  ==========================  =====  ===============================================
+==================  ==========================  ======  ===============================================
+kind                master                      count   use
+==================  ==========================  ======  ===============================================
+tie-low             ``TIELOx1_ASAP7_75t_L``     1       the group's tie net ``spare_NNN_lo``
+scan flop           ``SDFHx1_ASAP7_75t_L``      2       a new state bit, stitched in by rewiring SI/SE
+inverter            ``INVx2_ASAP7_75t_L``       2       polarity, small fixes
+buffer              ``BUFx4_ASAP7_75t_L``       2       repair of a rewired net, fanout
+NAND2, NOR2         ``NAND2x1``, ``NOR2x1``     2 each  control terms
+AOI22, OAI22        ``AOI22x1``, ``OAI22x1``    1 each  a mux or an enable term
+XOR2, XNOR2         ``XOR2x1``, ``XNOR2x1``     1 each  compare, parity, an adder bit
+MAJ                 ``MAJx2_ASAP7_75t_L``       1       an adder's carry
+==================  ==========================  ======  ===============================================
 
 Group ``NNN`` holds ``spare_NNN_tie`` and ``spare_NNN_<kind>`` (``flop0``, ``flop1``,
 ``inv0`` ... ``maj``). Every input but a flop's clock is on the group's own tie net, every
