@@ -393,7 +393,9 @@ copy always comes from a load after the ring side has entered its reset. In the 
 direction a core reset can end before the ring has seen a raised status request. That
 request therefore stays up through the core reset until it is acknowledged, and a ring
 reset holds the status acknowledge high, so the status hold register never reloads while
-the ring may still copy it. The core samples its configuration copy at acceptance, so a change takes
+the ring may still copy it. A ring reset also drops a raised configuration request, but
+it lasts at least eight ``ring_clk`` cycles, far longer than the core needs to finish a
+copy, and the configuration hold register does not load until it ends. The core samples its configuration copy at acceptance, so a change takes
 effect between CUs.
 
 Throughput and latency
