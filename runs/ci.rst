@@ -7,7 +7,9 @@ to 8 threads and each own check, proof and timing session to 4. Early sign-off j
 constraints (sdc, constrained, exceptions) on the placed layout, and the routed groups are
 macros, grid, routing and slack. Times are from a clean clone of d45f497 with an empty
 HOME, 1,072 s in all, 11 of 11 steps passing; its final DEF and synthesized netlist equal
-the development tree's byte for byte, and the clone's tree was clean afterwards.
+the development tree's byte for byte, and the clone's tree was clean afterwards. A clean
+clone of 7e30eae (release 2.0 with its run records) passed 11 of 11 in 826 s, with the
+same DEF.
 
 ======================================================  =========================  ======
 step                                                    runs beside                time

@@ -64,7 +64,7 @@ models, the RTL with the three mends of release 2.0, the testbench with a failin
 test of each mend, the constraints of both modes, the flow to a routed and merged GDS
 with scan, and the hand-off views. Release 2.0 passes the whole sign-off at the release
 bars in run 29, and its layout equals run 28's byte for byte. Every own check passes on
-the final layout and was seen to fail on a bad input. CI takes about 18 minutes.
+the final layout and was seen to fail on a bad input. CI takes 14 to 18 minutes.
 
 Open:
 
